@@ -1,0 +1,83 @@
+Budgets
+=======
+
+Targets
+-------
+
+All timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, and hold is also checked at the fast corner.
+
+======================== ====================================================
+Target                   Value
+======================== ====================================================
+clk                      1.0 GHz
+axi_clk                  500 MHz, divided from clk, synchronous
+shift clock              250 MHz on both clock ports
+setup uncertainty        30 ps
+hold uncertainty         5 ps (revision A), 10 ps (revision B)
+max transition, data     160 ps (revision A), 120 ps (revision B)
+max transition, clock    100 ps
+SLVT share               at most 28% of the cells of each level
+hold buffers             under 8% of the cell area of each level
+lane utilization         53%
+channels between lanes   at most 12 um
+layers                   lane M1 to M6, top M1 to M7, M8 and M9 for power
+static IR drop           3% per rail: 1.0% in a lane, 2.0% at the top
+======================== ====================================================
+
+Stage budget
+------------
+
+At SS a ``clk`` stage has 1,000 ps less 30 ps of uncertainty, less the 5%
+late derate, less a flop's clock-to-output and setup, which leaves about
+800 ps for logic and wire. A 16 x 16 product fits in one stage and a wider
+product takes two. An SRAM read leaves about 650 ps after the macro's
+218 ps clock-to-output. That figure comes from the macro's typical-only
+view, which sign-off derates by 10%, so every path that starts or ends at
+an SRAM is an estimate until the macro has a slow-corner view.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the port registers, so
+the clock tree's insertion delay does not enter them. Every port is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. The minimum external delay is 0.
+
+============== ========== ============ =============================================
+Ports          Clock      Max delay    Reason
+============== ========== ============ =============================================
+fill_*         clk        350 ps       vision front end, abutting
+point_*        clk        350 ps       vision front end, abutting
+result_*       clk        500 ps       pose solver, farther away
+s_axi_*        axi_clk    900 ps       system interconnect
+scan_*         both       1,600 ps     tester, 40% of the shift period
+============== ========== ============ =============================================
+
+The lane's ports face the spine. Every lane input is launched by a register
+in the spine and every lane output is captured by one, across at most about
+60 um of spine and channel. A spine flop's clock-to-output (about 60 ps) and
+two or three buffers over that distance (about 150 ps) fit in 300 ps with
+margin, so the lane's port budget is 300 ps for inputs and for outputs. That
+leaves the lane about 620 ps from a pin to its first register and from its
+last register to a pin, which is enough for the one stage of logic allowed
+there.
+
+Throughput
+----------
+
+A full tile, 512 points in every lane, takes ``512 x POINT_INTERVAL`` cycles
+of issue plus an overhead, which must be at most 104 cycles. The overhead is
+the start and the pose broadcast (at most 8 cycles), the lane pipeline from
+the point-store read to the accumulators (at most 60 cycles at an interval
+of 8), the wait for the last lane's ``done``, and the 29-cycle drain with its
+6-cycle latency to ``result_data``. At an interval of 8 an iteration takes
+about 4,200 cycles. The workload run of the testbench measures it and prints
+``FIGURE iteration_cycles`` and ``FIGURE point_interval``.
+
+Power
+-----
+
+The static IR drop limit of 3% of the 0.63 V supply is shared between the
+levels because their drops add: 1.0% within a lane and 2.0% at the top. IR
+analysis takes 3 mW for each fakeram_256x128 and 2 mW for each
+fakeram_256x64, which is 16 mW for the six macros of a lane.

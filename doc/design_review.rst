@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below has a failing case, and the
+plan was fixed as stated. The last column names the test or run that covers
+the finding. A finding stays open until that test or run exists and passes.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - START written on ``axi_clk`` is a level for two ``clk`` cycles, so an idle
+       sequencer takes it, sees it again while busy and runs a second iteration
+       with the same pose. A one-cycle done pulse from ``clk`` can fall between
+       two ``axi_clk`` edges and be missed.
+     - high
+     - Commands from the slave are toggles, acted on once per change. Events
+       from the core are levels or toggles.
+     - bench run ``starts``
+     - open
+   * - R2
+     - A pending start followed by ``axi_rst_n`` alone runs with a reset pose.
+       ``rst_n`` alone while the slave runs loses a START that was answered OKAY.
+     - high
+     - Each domain sees the other's reset as a level. Core commands are refused
+       with SLVERR while the core is in reset. START snapshots the pose when it
+       is accepted.
+     - bench run ``resets``
+     - open
+   * - R3
+     - The kit's SRAM model ORs a write into the old word and starts unknown, so
+       a second tile is ORed into the first.
+     - high
+     - The project's own SRAM models overwrite and return unknown data after a
+       cycle without an enabled read. They are named as the macros' models for
+       sign-off.
+     - bench run ``complement``
+     - open
+   * - R4
+     - South port nets routed over a south lane to the spine reach 125 to 142 ps
+       of transition, over the 120 ps of revision B, and no buffer can be added
+       over a lane.
+     - high
+     - A port column about 30 um wide between lanes 1 and 2 holds the south
+       pins' buffers and first registers. No top net runs over a lane.
+     - routed top with the transition of every south port net, and the
+       floorplan check
+     - open
+   * - R5
+     - Revision A closed only to its own limits leaves every SRAM input's hold
+       and every net between 120 and 160 ps to the ECO, about 2.4% of a lane
+       for hold alone against the 3% cap.
+     - high
+     - Revision A repairs toward the revision B targets as margins and every
+       routed run records the count of revision B violations.
+     - runs table column of revision B violations
+     - open
+   * - R6
+     - A point behind the camera projects into the band through a negative
+       reciprocal, and a depth near zero wraps back into the tile.
+     - medium
+     - The depth test against a minimum comes before the reciprocal, and pixel
+       coordinates saturate, with saturation making the point an outlier.
+     - model cases and bench run ``edges``
+     - open
+   * - R7
+     - Eight lane sums near ``2^44`` overflow a 48-bit total.
+     - medium
+     - The reduction tree is 51 bits wide and the word is sign-extended.
+     - bench run ``maxsum``
+     - open
+   * - R8
+     - Result-buffer pointers behind a closed clock gate miss the reset and show
+       a stale word after it.
+     - medium
+     - Every clock gate in front of registers with a reset is opened by the
+       reset, which is held at least two cycles.
+     - bench runs ``resets`` and ``backpressure``
+     - open
+   * - R9
+     - Three facing macro pairs do not fit the lane and push utilization to 58%.
+     - medium
+     - The point macros are stacked in one column, and the outline comes from
+       the macro row and the 53% rule.
+     - first lane placement and the floorplan check
+     - open
+   * - R10
+     - No clock tree plan. Hold across the two clock trees needs about 200 ps of
+       delay on every crossing bit.
+     - medium
+     - A clock tree plan in :doc:`clocking` and :doc:`floorplan`, balanced at the
+       crossing registers.
+     - post-CTS run with latency at the crossing registers, and flat timing
+     - open
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - After an odd number of starts, a reset of one domain alone leaves the
+       command toggle and the core's copy different, and the core runs an
+       iteration that was never requested.
+     - high
+     - During either reset the core loads its copy from the toggle, and commands
+       are refused until both domains are out of reset.
+     - bench run ``resets``
+     - open
+   * - S2
+     - A start queued behind a running iteration could use the pose written
+       after it, or a mixture of two poses.
+     - high
+     - START takes a snapshot of the pose shadow when it is accepted.
+     - bench run ``posequeue``
+     - open
+   * - S3
+     - Skew between the ``clk`` and ``axi_clk`` ports was assumed to be zero, so
+       a crossing path that passes at the block can fail in the chip.
+     - medium
+     - A maximum port skew of 25 ps in :doc:`integration`, added to the setup
+       and hold uncertainty of every path between the clocks.
+     - constraints, early sign-off of each level
+     - open
+   * - S4
+     - The plan said both that an AXI reset cannot change a pending start and
+       that any reset cancels it.
+     - medium
+     - An accepted start survives a reset of the register domain alone. Only
+       ``rst_n`` cancels it, and STATUS records that.
+     - bench run ``resets``
+     - open
+   * - S5
+     - A point sent to a lane that holds 512 either hangs the point port or
+       overwrites point 0.
+     - medium
+     - The point is accepted and discarded, the store is unchanged, and a
+       sticky overflow bit is set.
+     - bench run ``overflow``
+     - open
