@@ -164,14 +164,16 @@ def lane_traces(tile, points, pose_values):
 
 
 def saturations(traces, j_shift):
-    count = 0
+    """Jacobian terms clipped at the top and at the bottom of 16 bits, over the valid points."""
+    high = low = 0
     for t in traces:
         if not t["valid"]:
             continue
         for k in range(6):
-            if not -32768 <= pm.rnd(t["j%d" % k], j_shift) <= 32767:
-                count += 1
-    return count
+            value = pm.rnd(t["j%d" % k], j_shift)
+            high += value > 32767
+            low += value < -32768
+    return high, low
 
 
 def report(name, tiles, points, poses):
@@ -180,10 +182,11 @@ def report(name, tiles, points, poses):
         traces = lane_traces(tile, points, values)
         valid = [t for t in traces if t["valid"]]
         clipped = sum(1 for t in valid if not t["inlier"])
-        print("%s iteration %d: %d points, %d valid, %d outliers, %d Huber-clipped, "
-              "%d Jacobian saturations (j_shift %d)"
+        high, low = saturations(traces, values["j_shift"])
+        print("%s iteration %d: %d points stored, %d valid, %d outliers, %d Huber-clipped, "
+              "%d Jacobian saturations (%d high, %d low, j_shift %d)"
               % (name, iteration, len(traces), len(valid), len(traces) - len(valid),
-                 clipped, saturations(traces, values["j_shift"]), values["j_shift"]))
+                 clipped, high + low, high, low, values["j_shift"]))
 
 
 # case files
@@ -268,7 +271,7 @@ def workload_points(image, true_values, rng):
 
 def choose_j_shift(traces_by_pose, limit):
     for j_shift in range(16):
-        if all(saturations(traces, j_shift) <= limit for traces in traces_by_pose):
+        if all(sum(saturations(traces, j_shift)) <= limit for traces in traces_by_pose):
             return j_shift
     return 15
 
@@ -312,6 +315,462 @@ def build_small(tile, points, pose):
     return [picked[index] for index in order]
 
 
+# edges
+
+EDGES_POSE = (rotation_matrix((0.3, 1.0, 0.2), 2.0), (0.15, -0.1, -2.0))
+EDGES_INTRINSICS = dict(fx=250.75, fy=243.5, cx=131.125, cy=58.5)
+NEAR_POSE = (rotation_matrix((-0.7, 0.2, 0.6), 1.0), (0.02, 0.01, -0.07))
+NEAR_INTRINSICS = dict(fx=520.25, fy=517.5, cx=140.5, cy=61.0)
+EDGES_PARAMS = [
+    dict(huber=10.0, min_depth=0.1, j_shift=4),
+    dict(huber=2.5, min_depth=100 / 4096.0, j_shift=0),
+    dict(huber=0.0, min_depth=0.25, j_shift=15),
+]
+BRIGHT_COLUMNS = range(228, 232)
+DARK_COLUMNS = range(236, 240)
+
+
+def edges_tile():
+    tile = scene_tile(SceneImage(seed=5903))
+    bright = pm.pack_pixel(INTENSITY_MAX, GRADIENT_MAX, GRADIENT_MAX)
+    dark = pm.pack_pixel(0, GRADIENT_MIN, GRADIENT_MIN)
+    for row in tile:
+        for col in BRIGHT_COLUMNS:
+            row[col] = bright
+        for col in DARK_COLUMNS:
+            row[col] = dark
+    return tile
+
+
+class PointSolver:
+    """Finds point words that the lane datapath puts exactly at chosen values."""
+
+    def __init__(self, tile, values):
+        self.values = values
+        self.engine = pm.Engine()
+        self.engine.load_tile(tile)
+        rotation, translation, intrinsics = pose_floats(values)
+        self.rotation = rotation
+        self.translation = translation
+        self.intrinsics = intrinsics
+
+    def trace(self, lane, kx, ky, rho, iref=0, pw=1):
+        word = pm.pack_point(kx, ky, rho, iref, pw)
+        return pm.trace_point(self.engine.images[lane], word, self.values)
+
+    def reachable(self, u, v):
+        """Whether some xn and yn give exactly this u and v (a focal length above 256 skips values)."""
+        return (self.coordinate_reachable(u, self.values["fx"], self.values["cx"])
+                and self.coordinate_reachable(v, self.values["fy"], self.values["cy"]))
+
+    @staticmethod
+    def coordinate_reachable(value, focal, centre):
+        base = ((value << 14) - (centre << 12)) // focal
+        for normalized in range(base - 2, base + 3):
+            if pm.rnd(focal * normalized + (centre << 12), 14) == value:
+                return True
+        return False
+
+    def pick(self, rng, lane, cols, lrows, axs, ays):
+        for _ in range(1000):
+            u = 16 * rng.choice(cols) + rng.choice(axs)
+            v = 16 * (pm.BAND_STEP * lane + rng.choice(lrows)) + rng.choice(ays)
+            if self.reachable(u, v):
+                return u, v
+        raise RuntimeError("no reachable pixel position on lane %d" % lane)
+
+    def guess_depth(self, u, v, depth):
+        kx, ky, rho = keyframe_point(self.values, u / 16.0, v / 16.0, depth)
+        return fixed(kx, 13), fixed(ky, 13), fixed(rho, 13)
+
+    def guess_scaled_depth(self, u, v, q_z):
+        fx, fy, cx, cy = self.intrinsics
+        xn = (u / 16.0 - cx) / fx
+        yn = (v / 16.0 - cy) / fy
+        zmin = max(self.values["min_depth"], 256) << 5
+        scale = q_z / 131072.0 if q_z > zmin else 1.0
+        q = [xn * scale, yn * scale, q_z / 131072.0]
+        w = [sum(self.rotation[j][k] * q[j] for j in range(3)) for k in range(3)]
+        shift = [sum(self.rotation[j][k] * self.translation[j] for j in range(3))
+                 for k in range(3)]
+        rho = (w[2] - 1.0) / shift[2]
+        return (fixed(w[0] - rho * shift[0], 13), fixed(w[1] - rho * shift[1], 13),
+                fixed(rho, 13))
+
+    def solve(self, lane, guess, targets):
+        state = self.descend(lane, guess, targets)
+        if state is None:
+            state = self.scan(lane, guess, targets)
+        if state is None:
+            raise RuntimeError("no point found for %s on lane %d" % (targets, lane))
+        return state
+
+    def ray_for(self, rho, u, v):
+        """Keyframe ray that puts a point of inverse depth rho at pixel (u, v), or None."""
+        fx, fy, cx, cy = self.intrinsics
+        xn = (u / 16.0 - cx) / fx
+        yn = (v / 16.0 - cy) / fy
+        rows = []
+        for axis, ratio in ((0, xn), (1, yn)):
+            coeff = [self.rotation[axis][k] - ratio * self.rotation[2][k] for k in range(3)]
+            moved = self.translation[axis] - ratio * self.translation[2]
+            rows.append((coeff[0], coeff[1], -(coeff[2] + rho / 8192.0 * moved)))
+        det = rows[0][0] * rows[1][1] - rows[0][1] * rows[1][0]
+        if abs(det) < 1e-9:
+            return None
+        kx = (rows[0][2] * rows[1][1] - rows[0][1] * rows[1][2]) / det
+        ky = (rows[0][0] * rows[1][2] - rows[0][2] * rows[1][0]) / det
+        return fixed(kx, 13), fixed(ky, 13)
+
+    def flat_ray_for(self, rho, u, v):
+        """Keyframe ray for a point that fails the depth test, where z is taken as 1.0."""
+        fx, fy, cx, cy = self.intrinsics
+        want = [(u / 16.0 - cx) / fx, (v / 16.0 - cy) / fy]
+        rows = []
+        for axis in range(2):
+            rest = want[axis] - self.rotation[axis][2] - rho / 8192.0 * self.translation[axis]
+            rows.append((self.rotation[axis][0], self.rotation[axis][1], rest))
+        det = rows[0][0] * rows[1][1] - rows[0][1] * rows[1][0]
+        kx = (rows[0][2] * rows[1][1] - rows[0][1] * rows[1][2]) / det
+        ky = (rows[0][0] * rows[1][2] - rows[0][2] * rows[1][0]) / det
+        return fixed(kx, 13), fixed(ky, 13)
+
+    def solve_depth(self, lane, u, v, q_z):
+        """A point with exactly this scaled depth, near (u, v) and clear of the band edges."""
+        values = self.values
+        zmin = max(values["min_depth"], 256) << 5
+        guess = self.guess_scaled_depth(u, v, q_z)
+        low = (q_z << 10) - 512
+        high = (q_z << 10) + 511
+        for offset in [0] + [sign * step for step in range(1, 200) for sign in (1, -1)]:
+            rho = guess[2] + offset
+            if not 0 <= rho <= 65535:
+                continue
+            ray = self.ray_for(rho, u, v) if q_z > zmin else self.flat_ray_for(rho, u, v)
+            if ray is None:
+                continue
+            for dk in sorted(range(-80, 81), key=abs):
+                kx = ray[0] + dk
+                # the ky range that rounds to exactly q_z
+                partial = (values["r20"] * kx + (values["r22"] << 13)
+                           + ((rho * values["t2"]) << 2))
+                bounds = sorted(((low - partial) / values["r21"], (high - partial) / values["r21"]))
+                for ky in range(math.ceil(bounds[0]), math.floor(bounds[1]) + 1):
+                    if abs(ky - ray[1]) > 200:
+                        continue
+                    t = self.trace(lane, kx, ky, rho)
+                    if t["q_z"] == q_z and 2 <= t["col"] <= 252 and 1 <= t["lrow"] <= 13:
+                        return kx, ky, rho
+        raise RuntimeError("no point at scaled depth %d near (%d, %d) on lane %d" % (q_z, u, v, lane))
+
+    def scan(self, lane, guess, targets):
+        # rounding leaves gaps in u and v for one inverse depth, so try the ones nearby
+        u, v = targets["u"], targets["v"]
+        for offset in [0] + [sign * step for step in range(1, 400) for sign in (1, -1)]:
+            rho = guess[2] + offset
+            if not 0 <= rho <= 65535:
+                continue
+            ray = self.ray_for(rho, u, v)
+            if ray is None:
+                continue
+            for dk in range(-2, 3):
+                for dj in range(-2, 3):
+                    state = (ray[0] + dk, ray[1] + dj, rho)
+                    if not all(-32768 <= value <= 32767 for value in state[:2]):
+                        continue
+                    t = self.trace(lane, *state)
+                    if all(t[name] == value for name, value in targets.items()):
+                        return state
+        return None
+
+    def descend(self, lane, guess, targets):
+        limits = ((-32768, 32767), (-32768, 32767), (0, 65535))
+
+        def cost(state):
+            t = self.trace(lane, *state)
+            return sum(abs(t[name] - value) for name, value in targets.items())
+
+        state = [clamp(value, *limit) for value, limit in zip(guess, limits)]
+        best = cost(state)
+        steps = [1 << bit for bit in range(12)]
+        while best:
+            candidates = []
+            for k in range(3):
+                for step in steps:
+                    for sign in (1, -1):
+                        trial = list(state)
+                        trial[k] = clamp(trial[k] + sign * step, *limits[k])
+                        candidates.append(trial)
+            for dk in (-1, 0, 1):
+                for dj in (-1, 0, 1):
+                    for dr in (-1, 0, 1):
+                        candidates.append([clamp(state[0] + dk, *limits[0]),
+                                           clamp(state[1] + dj, *limits[1]),
+                                           clamp(state[2] + dr, *limits[2])])
+            scored = min((cost(trial), trial) for trial in candidates)
+            if scored[0] >= best:
+                return None
+            best, state = scored
+        return tuple(state)
+
+
+def edges_points(tile, poses):
+    rng = random.Random(8817)
+    solver = PointSolver(tile, poses[0])
+    floor_solver = PointSolver(tile, poses[1])
+    points = []
+    checks = []
+
+    def add(lane, state, iref, pw, iteration, label, check):
+        points.append((lane, pm.pack_point(state[0], state[1], state[2], iref, pw)))
+        checks.append((len(points) - 1, iteration, label, check))
+
+    def place(lane, cols, lrows, axs=range(16), ays=range(16), depth=None):
+        u, v = solver.pick(rng, lane, cols, lrows, axs, ays)
+        if depth is None:
+            depth = rng.uniform(0.4, 3.0)
+        return solver.solve(lane, solver.guess_depth(u, v, depth), {"u": u, "v": v})
+
+    def near_iref(lane, state, spread=12):
+        sample = solver.trace(lane, *state)["is"]
+        return clamp((sample >> 4) + rng.randint(-spread, spread), 0, INTENSITY_MAX)
+
+    def plain_iref(lane, state):
+        t = solver.trace(lane, *state)
+        if "is" in t:
+            return near_iref(lane, state)
+        return rng.randint(0, INTENSITY_MAX)
+
+    any_col = range(0, 255)
+    inner_rows = range(0, 15)
+    # column and band edges in every lane
+    for lane in range(pm.LANES):
+        for cols, lrows, valid in (([254], inner_rows, 1), ([255], inner_rows, 0),
+                                   ([-1], inner_rows, 0), ([0], inner_rows, 1),
+                                   (any_col, [0], 1), (any_col, [14], 1),
+                                   (any_col, [15], 0), (any_col, [-1], 0)):
+            state = place(lane, cols, lrows)
+            add(lane, state, plain_iref(lane, state), rng.randint(1, 63), 1,
+                "col %s lrow %s" % (cols[0] if len(cols) == 1 else "any",
+                                    lrows[0] if len(lrows) == 1 else "any"),
+                lambda t, cols=cols, lrows=lrows, valid=valid:
+                    t["col"] in cols and t["lrow"] in lrows and t["valid"] == valid)
+
+    # fractional position at both ends
+    for lane in range(pm.LANES):
+        for ax, ay in ((0, 0), (15, 15), (0, 15), (15, 0)):
+            cols = [254] if (ax, ay) == (15, 15) else any_col
+            state = place(lane, cols, inner_rows, [ax], [ay])
+            add(lane, state, near_iref(lane, state), rng.randint(1, 63), 1,
+                "ax %d ay %d" % (ax, ay),
+                lambda t, ax=ax, ay=ay: t["ax"] == ax and t["ay"] == ay and t["valid"])
+
+    # shared rows from both neighbouring lanes, at the same columns
+    for lane in range(pm.LANES - 1):
+        cols = [rng.randint(0, 254)]
+        for tag, lrow, ays, valid in ((lane, 14, [15], 1), (lane + 1, 0, [0], 1),
+                                      (lane, 15, range(16), 0), (lane + 1, 0, [15], 1)):
+            state = place(tag, cols, [lrow], range(16), ays)
+            add(tag, state, plain_iref(tag, state), rng.randint(1, 63), 1,
+                "shared row %d from lane %d" % (pm.BAND_STEP * (lane + 1), tag),
+                lambda t, lrow=lrow, valid=valid: t["lrow"] == lrow and t["valid"] == valid)
+
+    # first and last tile rows
+    for tag, lrow, ays, valid in ((0, 0, [0], 1), (0, 0, range(1, 16), 1), (0, -1, [15], 0),
+                                  (7, 14, [15], 1), (7, 14, [0], 1), (7, 15, range(16), 0)):
+        state = place(tag, any_col, [lrow], range(16), ays)
+        add(tag, state, plain_iref(tag, state), rng.randint(1, 63), 1,
+            "tile row %d" % (pm.BAND_STEP * tag + lrow),
+            lambda t, lrow=lrow, valid=valid: t["lrow"] == lrow and t["valid"] == valid)
+
+    # depth test against zmin << 5 in iteration 1
+    zmin = poses[0]["min_depth"] << 5
+    for k, (q_z, deep) in enumerate(((-262144, 0), (-1, 0), (0, 0), (1, 0), (zmin - 1, 0),
+                                     (zmin, 0), (zmin + 1, 1), (zmin + 2, 1))):
+        for lane in ((k % pm.LANES), ((k + 3) % pm.LANES)):
+            u, v = solver.pick(rng, lane, range(10, 240), range(1, 14), range(16), range(16))
+            state = solver.solve_depth(lane, u, v, q_z)
+            add(lane, state, plain_iref(lane, state), rng.randint(1, 63), 1,
+                "q_z %d" % q_z,
+                lambda t, q_z=q_z, deep=deep: t["q_z"] == q_z and t["deep"] == deep
+                and t["valid"] == deep)
+
+    # the floor of 256 on min_depth in iteration 2
+    floor = 256 << 5
+    below = poses[1]["min_depth"] << 5
+    for k, (q_z, deep) in enumerate(((below, 0), (below + 1, 0), (5000, 0), (floor - 1, 0),
+                                     (floor, 0), (floor + 1, 1), (floor + 2, 1))):
+        for lane in ((k + 1) % pm.LANES, (k + 5) % pm.LANES):
+            u, v = solver.pick(rng, lane, range(10, 240), range(1, 14), range(16), range(16))
+            state = floor_solver.solve_depth(lane, u, v, q_z)
+            add(lane, state, rng.randint(0, INTENSITY_MAX), rng.randint(1, 63), 2,
+                "floor q_z %d" % q_z,
+                lambda t, q_z=q_z, deep=deep: t["q_z"] == q_z and t["deep"] == deep
+                and t["valid"] == deep)
+
+    # infinite and nearest keyframe depth
+    for lane, rho in ((2, 0), (5, 0), (4, 65535)):
+        state = place(lane, any_col, inner_rows, depth=2.0)
+        state = (state[0], state[1], rho)
+        add(lane, state, rng.randint(0, INTENSITY_MAX), 63, 1, "rho %d" % rho,
+            lambda t: True)
+
+    # saturated coordinates far outside the tile
+    def far_point(point_solver, lane, xn, yn, q_z):
+        fx, fy, cx, cy = point_solver.intrinsics
+        u = int(16 * (cx + fx * xn))
+        v = int(16 * (cy + fy * yn))
+        guess = point_solver.guess_scaled_depth(u, v, int(q_z * 131072))
+        return (clamp(guess[0], -32768, 32767), clamp(guess[1], -32768, 32767),
+                clamp(guess[2], 0, 65535))
+
+    near = PointSolver(tile, poses[2])
+    for point_solver, iteration, lane, flag, xn, yn, q_z in (
+            (solver, 1, 1, "ou", 7.85, 0.0, 0.4), (solver, 1, 5, "ox", 12.0, 0.0, 0.25),
+            (solver, 1, 6, "ox", -12.0, 0.2, 0.25), (solver, 1, 7, "oy", 0.0, 12.0, 0.25),
+            (solver, 1, 0, "oy", 0.3, -12.0, 0.25), (near, 3, 2, "ou", 3.9, 0.1, 0.8),
+            (near, 3, 3, "ou", -4.5, 0.0, 0.8), (near, 3, 4, "ov", 0.2, 4.1, 0.8),
+            (near, 3, 5, "ov", 0.0, -4.4, 0.8)):
+        state = far_point(point_solver, lane, xn, yn, q_z)
+        add(lane, state, rng.randint(0, INTENSITY_MAX), rng.randint(1, 63), iteration, flag,
+            lambda t, flag=flag: t[flag] == 1 and t["deep"] and not t["valid"])
+
+    # huber boundary, iteration 1 on whole pixels and iteration 2 on half pixels
+    huber = poses[0]["huber"]
+    for k, (offset, inlier) in enumerate(((huber, 1), (-huber, 1), (huber + 16, 0),
+                                          (-huber - 16, 0))):
+        for lane in (k, k + 4):
+            state = place(lane, any_col, inner_rows, [0], [0])
+            sample = solver.trace(lane, *state)["is"]
+            add(lane, state, (sample - offset) >> 4, rng.randint(1, 63), 1,
+                "res %d" % offset,
+                lambda t, offset=offset, inlier=inlier:
+                    t["res"] == offset and t["inlier"] == inlier)
+    huber = poses[1]["huber"]
+    for k, (offset, inlier) in enumerate(((huber, 1), (-huber, 1), (huber + 16, 0),
+                                          (-huber - 16, 0))):
+        for lane in (k + 2, (k + 6) % pm.LANES):
+            for _ in range(200):
+                state = place(lane, range(0, 228), inner_rows, [8], [0])
+                sample = floor_solver.trace(lane, *state)["is"]
+                if (sample - offset) % 16 == 0 and 0 <= (sample - offset) >> 4 <= 1023:
+                    break
+            else:
+                raise RuntimeError("no half-pixel sample for the Huber boundary")
+            add(lane, state, (sample - offset) >> 4, rng.randint(1, 63), 2,
+                "res %d" % offset,
+                lambda t, offset=offset, inlier=inlier:
+                    t["res"] == offset and t["inlier"] == inlier)
+
+    # jacobian saturation on the bright and dark stripes
+    for lane in range(pm.LANES):
+        for columns, limit in ((BRIGHT_COLUMNS, 32767), (DARK_COLUMNS, -32768)):
+            state = place(lane, range(columns.start, columns.stop - 1), inner_rows,
+                          depth=rng.uniform(0.5, 1.5))
+            add(lane, state, near_iref(lane, state, 40), 63, 1, "J0 %d" % limit,
+                lambda t, limit=limit: t["valid"] and t["J0"] == limit)
+
+    # iteration 3 has a pose of its own, close to the keyframe
+    for lane in range(pm.LANES):
+        u, v = near.pick(rng, lane, any_col, inner_rows, range(16), range(16))
+        state = near.solve(lane, near.guess_depth(u, v, rng.uniform(0.3, 2.0)),
+                           {"u": u, "v": v})
+        sample = near.trace(lane, *state)["is"]
+        iref = sample >> 4 if lane % 2 else clamp((sample >> 4) + 3, 0, INTENSITY_MAX)
+        add(lane, state, iref, rng.randint(1, 63), 3, "near valid",
+            lambda t: t["valid"] == 1)
+    for lane in (3, 6):
+        u, v = near.pick(rng, lane, range(10, 240), range(1, 14), range(16), range(16))
+        state = near.solve(lane, near.guess_depth(u, v, 0.06), {"u": u, "v": v})
+        add(lane, state, 0, 1, 3, "oz", lambda t: t["oz"] == 1 and not t["valid"])
+
+    order = list(range(len(points)))
+    rng.shuffle(order)
+    position = {index: place_at for place_at, index in enumerate(order)}
+    points = [points[index] for index in order]
+    checks = [(position[index], iteration, label, check)
+              for index, iteration, label, check in checks]
+    return points, checks
+
+
+def build_edges():
+    tile = edges_tile()
+    poses = [make_pose(*EDGES_POSE, **EDGES_INTRINSICS, **params) for params in EDGES_PARAMS[:2]]
+    poses.append(make_pose(*NEAR_POSE, **NEAR_INTRINSICS, **EDGES_PARAMS[2]))
+    points, checks = edges_points(tile, poses)
+
+    # every target must land as intended, or the case is not written
+    engine = pm.Engine()
+    engine.load_tile(tile)
+    store = [[] for _ in range(pm.LANES)]
+    for lane, word in points:
+        store[lane].append(word)
+    failures = []
+    for index, iteration, label, check in checks:
+        lane, word = points[index]
+        t = pm.trace_point(engine.images[lane], word, poses[iteration - 1])
+        if not check(t):
+            failures.append("%s (lane %d)" % (label, lane))
+    if failures:
+        raise RuntimeError("edges targets missed: " + ", ".join(failures))
+    return tile, points, poses
+
+
+# maxsum
+
+MAXSUM_INTRINSICS = dict(fx=250.0, fy=250.0, cx=400.0, cy=130.0)
+
+
+def build_maxsum():
+    # the pixels need not agree with each other here, only drive the sums to their limits
+    tile = [[pm.pack_pixel(INTENSITY_MAX, GRADIENT_MIN, GRADIENT_MIN)] * pm.TILE_COLS
+            for _ in range(pm.TILE_ROWS)]
+    identity = [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]
+    poses = [make_pose(identity, (0.0, 0.0, 0.0), **MAXSUM_INTRINSICS,
+                       huber=4095.9375, min_depth=0.1, j_shift=0)]
+    # the second iteration sits exactly on the Huber boundary and must repeat the first
+    second = dict(poses[0])
+    second["huber"] = INTENSITY_MAX << 4
+    poses.append(second)
+
+    rng = random.Random(3307)
+    solver = PointSolver(tile, poses[0])
+    points = []
+    for lane in range(pm.LANES):
+        for k in range(pm.LANE_POINTS):
+            u = 16 * rng.randint(0, 254) + rng.randint(0, 15)
+            v = 16 * (pm.BAND_STEP * lane + k % 15) + rng.randint(0, 15)
+            state = solver.solve(lane, solver.guess_depth(u, v, 1.0), {"u": u, "v": v})
+            points.append((lane, pm.pack_point(state[0], state[1], state[2], 0, 63)))
+    rng.shuffle(points)
+
+    # one more point a lane after its store is full, which must be discarded
+    for lane in range(pm.LANES):
+        u = 16 * rng.randint(0, 254)
+        v = 16 * (pm.BAND_STEP * lane + 7)
+        state = solver.solve(lane, solver.guess_depth(u, v, 1.0), {"u": u, "v": v})
+        points.append((lane, pm.pack_point(state[0], state[1], state[2], 1023, 1)))
+
+    traces = lane_traces(tile, points, poses[0])
+    for t in traces:
+        if not (t["valid"] and t["sw"] == 63 * 256
+                and all(t["J%d" % k] in (-32768, 32767) for k in range(6))):
+            raise RuntimeError("a maxsum point misses the saturated Jacobian")
+    return tile, points, poses
+
+
+def check_maxsum(results):
+    totals = [pm.to_signed(word, 64) for words in results for word in words[:27]]
+    largest = max(totals, key=abs)
+    if abs(largest) < 1 << 47:
+        raise RuntimeError("maxsum totals stay inside 48 bits")
+    if not -(1 << 50) <= largest < 1 << 50:
+        raise RuntimeError("maxsum total exceeds the 51-bit tree")
+    over = sum(1 for total in totals if abs(total) >= 1 << 47) // len(results)
+    print("maxsum: largest total %d (%.4f * 2^47), %d of 27 words per iteration beyond 2^47"
+          % (largest, largest / float(1 << 47), over))
+
+
 CASES = ("workload", "complement", "small", "edges", "maxsum")
 
 
@@ -336,6 +795,15 @@ def main(argv=None):
         small_points = build_small(tile, points, poses[0])
         write_case(args.out, "small", [tile], small_points, poses[:1])
         report("small", [tile], small_points, poses[:1])
+    if "edges" in args.cases:
+        edge_tile, edge_points_list, edge_poses = build_edges()
+        write_case(args.out, "edges", [edge_tile], edge_points_list, edge_poses)
+        report("edges", [edge_tile], edge_points_list, edge_poses)
+    if "maxsum" in args.cases:
+        max_tile, max_points, max_poses = build_maxsum()
+        results = write_case(args.out, "maxsum", [max_tile], max_points, max_poses)
+        report("maxsum", [max_tile], max_points, max_poses)
+        check_maxsum(results)
     return 0
 
 
