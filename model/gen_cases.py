@@ -610,10 +610,10 @@ def edges_points(tile, poses):
 
     # infinite and nearest keyframe depth
     for lane, rho in ((2, 0), (5, 0), (4, 65535)):
-        state = place(lane, any_col, inner_rows, depth=2.0)
-        state = (state[0], state[1], rho)
+        u, v = solver.pick(rng, lane, range(4, 250), range(2, 13), range(16), range(16))
+        state = solver.ray_for(rho, u, v) + (rho,)
         add(lane, state, rng.randint(0, INTENSITY_MAX), 63, 1, "rho %d" % rho,
-            lambda t: True)
+            lambda t, rho=rho: t["iz"] == 0 and t["valid"] if rho == 0 else not t["deep"])
 
     # saturated coordinates far outside the tile
     def far_point(point_solver, lane, xn, yn, q_z):
