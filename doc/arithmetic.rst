@@ -78,10 +78,10 @@ Depth test, which comes first::
     deep    = q_z > (zmin << 5)
     z       = deep ? q_z : 2^17
 
-The reciprocal therefore sees only ``2^13 < z < 2^25``. It is a table lookup
+The reciprocal therefore sees only ``2^13 < z < 2^24``. It is a table lookup
 and one Newton-Raphson step on the normalized depth::
 
-    n       = index of the most significant one of z            13 .. 24
+    n       = index of the most significant one of z            13 .. 23
     m       = (z << (24 - n)) >> 9                             u Q1.15, 2^15 <= m < 2^16
     i       = (m >> 8) & 127
     T(i)    = floor((2^25 + 257 + 2*i) / (2 * (257 + 2*i)))     u Q0.16
@@ -89,7 +89,7 @@ and one Newton-Raphson step on the normalized depth::
     r       = (T(i) * e) >> 15                                  u Q1.16, about 2^16 / m
 
 ``T(i)`` is ``2^24 / (257 + 2i)`` rounded to nearest, the reciprocal of the
-midpoint of the table interval. Projected coordinates and inverse depth::
+midpoint of the table interval. The relative error of ``r`` is below ``2^-14``. Projected coordinates and inverse depth::
 
     xn      = rnd(q_x * r, n + 4)     sat to s16, flag ox       s Q3.12
     yn      = rnd(q_y * r, n + 4)     sat to s16, flag oy       s Q3.12

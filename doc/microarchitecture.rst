@@ -79,7 +79,7 @@ pairs beats ``2k`` and ``2k + 1`` of a row: the eight pixels give one word of
 the even-column bank and one of the odd-column bank of the row's parity, both
 at address ``((lrow >> 1) << 5) | k``, written in the cycle after the odd beat.
 An odd beat with no even beat before it in the same row is written with the
-even half left as it was received last.
+even half of the last even beat that the lane took.
 
 A pose record is three beats of kind 1, beat ``b`` holding 16-bit fields
 ``8b`` to ``8b + 7`` with field ``8b + k`` in bits ``16k + 15 : 16k``:
