@@ -104,6 +104,9 @@ Pixel coordinates in the tile::
     row     = v >>> 4,   ay = v & 15
     lrow    = row - 15 * lane_id
 
+Note that a step of ``xn`` moves ``u`` by ``fx / 4096`` pixels, which is more
+than the 1/16-pixel step of ``u`` when ``fx`` is above 256 pixels.
+
 A point is valid when ``deep`` holds, no flag is raised, ``0 <= col <= 254``
 and ``0 <= lrow <= 14``. Every other point is an outlier. An outlier adds
 nothing to the sums but one to the outlier count.
