@@ -66,7 +66,7 @@ module mult_shared_tb #(
         errors++;
       end else begin
         for (int i = 0; i < N; i++) begin
-          if (p[i] != (AW+BW)'(expected[0][i])) begin
+          if (p[i] !== (AW+BW)'(expected[0][i])) begin
             $display("FAIL product %0d: got %h expected %h", i, p[i], (AW+BW)'(expected[0][i]));
             errors++;
           end
@@ -97,7 +97,7 @@ module mult_shared_tb #(
       row[i] = extend(longint'(a[i]), AW, SIGNED_A) * extend(longint'(b[i]), BW, SIGNED_B);
     end
     expected.push_back(row);
-    due.push_back(cycle + LATENCY);
+    due.push_back(cycle + longint'(LATENCY));
     in_valid = 1'b1;
     @(posedge clk);
     #1;

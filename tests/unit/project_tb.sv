@@ -70,7 +70,7 @@ module project_tb;
         $display("FAIL out_valid at cycle %0d not expected", cycle);
         errors++;
       end else begin
-        if ({qx, qy, qz, rho_out, iref_out, pw_out} != expected[0]) begin
+        if ({qx, qy, qz, rho_out, iref_out, pw_out} !== expected[0]) begin
           if (errors < 20) begin
             $display("FAIL point %0d: got q %h %h %h rho %h iref %h pw %h, expected %h %h %h %h %h %h",
                      checked, qx, qy, qz, rho_out, iref_out, pw_out, expected[0].qx, expected[0].qy,
@@ -146,7 +146,7 @@ module project_tb;
         row.iref = iref;
         row.pw = pw;
         expected.push_back(row);
-        due.push_back(cycle + LATENCY);
+        due.push_back(cycle + longint'(LATENCY));
         issued++;
         in_valid = 1'b1;
         @(posedge clk);
