@@ -102,7 +102,7 @@ module pte_perspective (
 
   // reciprocal, one multiplier for m * T and then T * e
   logic [15:0] recip_operand;
-  logic [15:0] seed;
+  logic [14:0] seed;
   logic [31:0] recip_product;
   logic [32:0] error_full;
 
@@ -116,15 +116,16 @@ module pte_perspective (
     end
   end
 
+  // every seed lies between 2^15 and 2^16, so bit 15 is not stored
   always_ff @(posedge clk) begin
     if (stage[1]) begin
-      seed <= SEED[recip_operand[14:8]];
+      seed <= SEED[recip_operand[14:8]][14:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage[2] | stage[4]) begin
-      recip_product <= recip_operand * seed;
+      recip_product <= recip_operand * {1'b1, seed};
     end
   end
 
