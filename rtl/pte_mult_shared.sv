@@ -22,7 +22,7 @@ module pte_mult_shared #(
   localparam int PW = PHASES > 1 ? $clog2(PHASES) : 1;
   localparam int PRODW = AW + BW;
 
-  // latency, in_valid cycle to out_valid cycle: ceil(N / UNITS) + STAGES
+  // latency in cycles from in_valid to out_valid
   localparam int LATENCY = PHASES + STAGES;
 
   // phase counter

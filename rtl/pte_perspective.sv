@@ -27,7 +27,7 @@ module pte_perspective (
   output logic [5:0]         pw_out
 );
 
-  // latency 12, in_valid cycle to out_valid cycle
+  // latency of 12 cycles from in_valid to out_valid
   localparam int LAST = 11;
 
   // reciprocal seed, 2^24 / (257 + 2i) rounded to nearest

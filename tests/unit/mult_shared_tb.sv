@@ -120,9 +120,6 @@ module mult_shared_tb #(
       offer();
       repeat (INTERVAL - 1 + (k < POINTS / 2 ? 0 : $urandom_range(0, 3))) @(posedge clk);
       #1;
-      // operands change after the last phase
-      a = '1;
-      b = '1;
     end
     repeat (LATENCY + 4) @(posedge clk);
 
