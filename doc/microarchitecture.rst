@@ -96,7 +96,8 @@ Fields      Content
 
 A start beat (kind 2) clears the sums and begins issue from point 0. A
 clear beat (kind 3) sets the point count to 0. A lane never receives fill,
-point or clear beats while it runs.
+pose, point or clear beats while it runs, so the pose and parameters are
+constant while a point is in flight.
 
 Point bus
 ---------
