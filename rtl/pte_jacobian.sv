@@ -13,7 +13,7 @@ module pte_jacobian (
   input  logic [15:0]              fy,
   input  logic [3:0]               j_shift,
   output logic                     out_valid,
-  output logic [5:0][15:0]         jac
+  output logic [15:0]              jac
 );
 
   // the gradients arrive four cycles after the geometry, and the geometry is
@@ -139,50 +139,81 @@ module pte_jacobian (
   assign xx_wide = signed'({1'b0, xx_plus});
   assign yy_wide = signed'({1'b0, yy_plus});
 
-  logic [9:0][24:0] cross_a;
-  logic [9:0][19:0] cross_b;
-  logic [9:0][44:0] cross_p;
-  logic             cross_valid;
+  // two products a cycle for five cycles, ga on one multiplier and gb on the other
+  logic [6:0]       cross_track;
+  logic [4:0]       cross_phase;
+  logic [4:0]       cross_done;
 
-  assign cross_a = {ga, gb, gb, ga, gb, ga, gb, ga, gb, ga};
-  assign cross_b = {yn_wide, xn_wide, xy, xx_wide, yy_wide, xy, yn_wide, xn_wide, iz_wide, iz_wide};
-
-  pte_mult_shared #(
-    .N(10),
-    .AW(25),
-    .BW(20),
-    .SIGNED_A(1'b1),
-    .SIGNED_B(1'b1),
-    .STAGES(2)
-  ) u_cross_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(gain_valid),
-    .a(cross_a),
-    .b(cross_b),
-    .out_valid(cross_valid),
-    .p(cross_p)
-  );
-
-  // rnd(p, 12) of each product
-  logic [9:0][32:0] term;
-
-  for (genvar k = 0; k < 10; k++) begin : g_cross_round
-    logic signed [44:0] rounded;
-
-    assign rounded = signed'(cross_p[k]) + 45'sd2048;
-    assign term[k] = rounded[44:12];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_track <= '0;
+    end else begin
+      cross_track <= {cross_track[5:0], gain_valid};
+    end
   end
 
-  // depth product of the j2 term
-  logic signed [28:0] tilt;
-  logic [0:0][28:0]   tilt_a;
-  logic [0:0][15:0]   tilt_b;
-  logic [0:0][44:0]   tilt_p;
-  logic               tilt_valid;
+  assign cross_phase = {cross_track[3:0], gain_valid};
+  assign cross_done = cross_track[6:2];
 
-  assign tilt = 29'(signed'(term[2])) + 29'(signed'(term[3]));
-  assign tilt_a[0] = tilt;
+  logic [1:0][4:0][19:0] cross_table;
+  logic [1:0][0:0][24:0] cross_a;
+  logic [1:0][0:0][19:0] cross_b;
+  logic [1:0][0:0][44:0] cross_p;
+  logic [1:0]            cross_valid;
+
+  assign cross_table[0] = {yn_wide, xx_wide, xy, xn_wide, iz_wide};
+  assign cross_table[1] = {xn_wide, xy, yy_wide, yn_wide, iz_wide};
+  assign cross_a[0][0] = ga;
+  assign cross_a[1][0] = gb;
+
+  always_comb begin
+    cross_b = '0;
+    for (int k = 0; k < 5; k++) begin
+      for (int m = 0; m < 2; m++) begin
+        cross_b[m][0] |= {20{cross_phase[k]}} & cross_table[m][k];
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_cross
+    pte_mult_shared #(
+      .N(1),
+      .AW(25),
+      .BW(20),
+      .SIGNED_A(1'b1),
+      .SIGNED_B(1'b1),
+      .STAGES(2)
+    ) u_cross_mult (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(|cross_phase),
+      .a(cross_a[m]),
+      .b(cross_b[m]),
+      .out_valid(cross_valid[m]),
+      .p(cross_p[m])
+    );
+  end
+
+  // rnd(p, 12) of each product, then their sum or difference
+  logic signed [32:0] ga_term;
+  logic signed [32:0] gb_term;
+  logic signed [44:0] ga_round;
+  logic signed [44:0] gb_round;
+  logic signed [32:0] term_sum;
+
+  assign ga_round = signed'(cross_p[0][0]) + 45'sd2048;
+  assign gb_round = signed'(cross_p[1][0]) + 45'sd2048;
+  assign ga_term = ga_round[44:12];
+  assign gb_term = gb_round[44:12];
+  assign term_sum = ga_term + gb_term;
+
+  // depth product of the j2 term
+  logic [0:0][28:0] tilt_a;
+  logic [0:0][15:0] tilt_b;
+  logic [0:0][44:0] tilt_p;
+  logic             tilt_valid;
+
+  assign tilt_a[0] = 29'(term_sum);
   assign tilt_b[0] = iz_hold;
 
   pte_mult_shared #(
@@ -195,57 +226,76 @@ module pte_jacobian (
   ) u_tilt_mult (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(cross_valid),
+    .in_valid(cross_done[1]),
     .a(tilt_a),
     .b(tilt_b),
     .out_valid(tilt_valid),
     .p(tilt_p)
   );
 
-  // unshifted terms
-  logic               raw_clk;
+  // unshifted terms, each taken in its own cycle
+  logic [4:0]         raw_load;
+  logic [4:0]         raw_clk;
   logic signed [28:0] j0;
   logic signed [28:0] j1;
+  logic signed [32:0] j2;
   logic signed [32:0] j3;
   logic signed [32:0] j4;
   logic signed [28:0] j5;
-
-  pte_clock_gate u_raw_gate (
-    .clk(clk),
-    .enable(cross_valid),
-    .test_enable(scan_en),
-    .gclk(raw_clk)
-  );
-
-  always_ff @(posedge raw_clk) begin
-    j0 <= 29'(signed'(term[0]));
-    j1 <= 29'(signed'(term[1]));
-    j3 <= -(signed'(term[4]) + signed'(term[5]));
-    j4 <= signed'(term[6]) + signed'(term[7]);
-    j5 <= 29'(signed'(term[8]) - signed'(term[9]));
-  end
-
-  logic               tilt_clk;
-  logic signed [32:0] j2;
   logic signed [44:0] tilt_round;
 
+  assign raw_load = {tilt_valid, cross_done[4:2], cross_done[0]};
   assign tilt_round = signed'(tilt_p[0]) + 45'sd2048;
 
-  pte_clock_gate u_tilt_gate (
-    .clk(clk),
-    .enable(tilt_valid),
-    .test_enable(scan_en),
-    .gclk(tilt_clk)
-  );
+  for (genvar k = 0; k < 5; k++) begin : g_raw_gate
+    pte_clock_gate u_gate (
+      .clk(clk),
+      .enable(raw_load[k]),
+      .test_enable(scan_en),
+      .gclk(raw_clk[k])
+    );
+  end
 
-  always_ff @(posedge tilt_clk) begin
+  always_ff @(posedge raw_clk[0]) begin
+    j0 <= 29'(ga_term);
+    j1 <= 29'(gb_term);
+  end
+
+  always_ff @(posedge raw_clk[1]) begin
+    j3 <= -term_sum;
+  end
+
+  always_ff @(posedge raw_clk[2]) begin
+    j4 <= term_sum;
+  end
+
+  always_ff @(posedge raw_clk[3]) begin
+    j5 <= 29'(gb_term - ga_term);
+  end
+
+  always_ff @(posedge raw_clk[4]) begin
     j2 <= -tilt_round[44:12];
   end
 
-  // rnd(j, j_shift), saturated to 16 bits
-  logic [5:0][32:0] raw;
-  logic [5:0][15:0] jac_next;
-  logic [33:0]      half;
+  // rnd(j, j_shift), saturated to 16 bits, one term a cycle from j0 to j5
+  logic [5:0]         stream;
+  logic [5:0][32:0]   raw;
+  logic [32:0]        raw_pick;
+  logic [33:0]        half;
+  logic signed [33:0] biased;
+  logic signed [33:0] shifted;
+  logic               high;
+  logic               low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      stream <= {stream[4:0], tilt_valid};
+      out_valid <= stream[0];
+    end
+  end
 
   assign raw[0] = 33'(j0);
   assign raw[1] = 33'(j1);
@@ -253,43 +303,31 @@ module pte_jacobian (
   assign raw[3] = j3;
   assign raw[4] = j4;
   assign raw[5] = 33'(j5);
-  assign half = (34'd1 << j_shift) >> 1;
 
-  for (genvar k = 0; k < 6; k++) begin : g_shift
-    logic signed [33:0] biased;
-    logic signed [33:0] shifted;
-    logic               high;
-    logic               low;
-
-    assign biased = 34'(signed'(raw[k])) + signed'(half);
-    assign shifted = biased >>> j_shift;
-    assign high = !shifted[33] && shifted[32:15] != '0;
-    assign low = shifted[33] && shifted[32:15] != '1;
-    assign jac_next[k] = high ? 16'h7fff : (low ? 16'h8000 : shifted[15:0]);
-  end
-
-  logic jac_load;
-  logic jac_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      jac_load <= 1'b0;
-      out_valid <= 1'b0;
-    end else begin
-      jac_load <= tilt_valid;
-      out_valid <= jac_load;
+  always_comb begin
+    raw_pick = '0;
+    for (int k = 0; k < 6; k++) begin
+      raw_pick |= {33{stream[k]}} & raw[k];
     end
   end
 
+  assign half = (34'd1 << j_shift) >> 1;
+  assign biased = 34'(signed'(raw_pick)) + signed'(half);
+  assign shifted = biased >>> j_shift;
+  assign high = !shifted[33] && shifted[32:15] != '0;
+  assign low = shifted[33] && shifted[32:15] != '1;
+
+  logic jac_clk;
+
   pte_clock_gate u_jac_gate (
     .clk(clk),
-    .enable(jac_load),
+    .enable(|stream),
     .test_enable(scan_en),
     .gclk(jac_clk)
   );
 
   always_ff @(posedge jac_clk) begin
-    jac <= jac_next;
+    jac <= high ? 16'h7fff : (low ? 16'h8000 : shifted[15:0]);
   end
 
 endmodule

@@ -212,7 +212,7 @@ module pte_lane
   logic               residual_valid;
   logic               residual_ok;
   logic signed [15:0] res;
-  logic [14:0]        sw;
+  logic [13:0]        sw;
   logic signed [21:0] pr;
 
   pte_residual u_residual (
@@ -234,7 +234,7 @@ module pte_lane
 
   // jacobian
   logic            jac_valid;
-  logic [5:0][15:0] jac;
+  logic [15:0]     jac;
 
   pte_jacobian u_jacobian (
     .clk(clk),

@@ -11,14 +11,14 @@ module pte_residual (
   output logic               out_valid,
   output logic               out_ok,
   output logic signed [15:0] res,
-  output logic [14:0]        sw,
+  output logic [13:0]        sw,
   output logic signed [21:0] pr
 );
 
   // the results must meet the jacobian, whose products take longer, so the
   // input waits here for an interval before the arithmetic
-  localparam int LATENCY = 15;
-  localparam int COMPUTE = 8;
+  localparam int LATENCY = 12;
+  localparam int COMPUTE = 6;
   localparam int DIVIDE = 4;
 
   logic [LATENCY-1:0] stage;
