@@ -1,0 +1,93 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 900
+
+# slow-corner libraries
+# the gzipped groups are unzipped into the build
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB_DIR := $(BUILD)/synth/lib
+SYNTH_VTS := RVT LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+# synthesis of the lane
+LANE_SYNTH_DIR := $(BUILD)/synth/pte_lane
+LANE_SYNTH_NETLIST := $(LANE_SYNTH_DIR)/pte_lane.v
+
+$(LANE_SYNTH_DIR)/inputs.stamp: STAMP_TEXT = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+$(LANE_SYNTH_DIR)/inputs.stamp: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(LANE_SYNTH_NETLIST): $(LANE_SYNTH_DIR)/inputs.stamp $(SYNTH_LIBS)
+	rm -rf $(@D)/stages
+	@echo "synthesis of pte_lane, log in $(@D)/synth.log"
+	@$(SYNTH) tools/synth.tcl top pte_lane out $(@D) sdc $(LANE_SDC) \
+	  libs "$(SYNTH_LIBS)" macros "$(SYNTH_MACRO_LIBS)" resets rst_n threads $(SYNTH_THREADS) \
+	  sources "$(LANE_RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+# synthesis of the top, with the lane as a black box
+TOP_SYNTH_DIR := $(BUILD)/synth/pte_top
+TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/pte_top.v
+
+$(TOP_SYNTH_DIR)/inputs.stamp: STAMP_TEXT = $(shell $(SYNTH) --version) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+$(TOP_SYNTH_DIR)/inputs.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.stamp $(SYNTH_LIBS)
+	rm -rf $(@D)/stages
+	@echo "synthesis of pte_top, log in $(@D)/synth.log"
+	@$(SYNTH) tools/synth.tcl top pte_top out $(@D) sdc $(TOP_SDC) \
+	  libs "$(SYNTH_LIBS)" macros "$(SYNTH_MACRO_LIBS)" blackbox pte_lane resets "rst_n axi_rst_n" \
+	  threads $(SYNTH_THREADS) sources "$(TOP_RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+# equivalence of a lane netlist with the RTL
+# the proof runs in the real folder behind the build link, with its inputs one folder below, because the
+# checker refuses both a path through a link and inputs in its working folder. The scan outputs are taken
+# off both designs, since the stitched chains drive them and the RTL ties them low. Where the reference has
+# an x (a read past the end of an array), the netlist may hold any value there.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+
+EQUIV_INPUTS := $(LANE_SYNTH_NETLIST) $(LANE_RTL) tools/eqcheck.job tests/eqcheck/drop_outputs.py
+
+$(BUILD)/eqcheck/%/inputs.stamp: STAMP_TEXT = $(shell $(EQUIV) --version) $(EQUIV_WALL_S)
+$(BUILD)/eqcheck/lane_synth/inputs.stamp: $(EQUIV_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/eqcheck/lane_placed/inputs.stamp: $$(LANE_PLACED_NETLIST) $(EQUIV_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/eqcheck/%/verdict: $(BUILD)/eqcheck/%/inputs.stamp $(SYNTH_LIBS)
+	rm -rf $(EQUIV_DIR)/$*/in $@
+	mkdir -p $(EQUIV_DIR)/$*/in
+	cp -r $(LANE_SYNTH_DIR)/stages $(EQUIV_DIR)/$*/in/stages
+	@echo "reference of pte_lane"
+	@$(SYNTH) ref --top pte_lane $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/$*/in/ref.v --findings $(EQUIV_DIR)/$*/in/findings.txt $(LANE_RTL)
+	python3 tests/eqcheck/drop_outputs.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/$*/in/net.v
+	@golden_x=free; grep -q '^x ' $(EQUIV_DIR)/$*/in/findings.txt && golden_x=dont_care; \
+	sed -e 's|@TOP@|pte_lane|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)),'$(lib)'))|" \
+	  tools/eqcheck.job > $(EQUIV_DIR)/$*/job.yaml
+	@echo "equivalence of $(EQUIV_NETLIST), log in $(EQUIV_DIR)/$*/equivalence.log"
+	@cd $(EQUIV_DIR)/$* && $(EQUIV) --config job.yaml > equivalence.log 2>&1; status=$$?; \
+	  tail -3 equivalence.log; test $$status -eq 0
+	@grep -h 'Verdict' $(EQUIV_DIR)/$*/equivalence.log > $@
+
+$(BUILD)/eqcheck/lane_synth/verdict: EQUIV_NETLIST = $(LANE_SYNTH_NETLIST)
+$(BUILD)/eqcheck/lane_placed/verdict: EQUIV_NETLIST = $(LANE_PLACED_NETLIST)
