@@ -64,7 +64,7 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.stamp $(SYNTH_LIBS)
 # an x (a read past the end of an array), the netlist may hold any value there.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 
-EQUIV_INPUTS := $(LANE_SYNTH_NETLIST) $(LANE_RTL) tools/eqcheck.job tests/eqcheck/drop_outputs.py
+EQUIV_INPUTS := $(LANE_SYNTH_NETLIST) $(LANE_RTL) tools/eqcheck.job tests/equivalence/drop_outputs.py
 
 $(BUILD)/eqcheck/%/inputs.stamp: STAMP_TEXT = $(shell $(EQUIV) --version) $(EQUIV_WALL_S)
 $(BUILD)/eqcheck/lane_synth/inputs.stamp: $(EQUIV_INPUTS) FORCE
@@ -79,7 +79,7 @@ $(BUILD)/eqcheck/%/verdict: $(BUILD)/eqcheck/%/inputs.stamp $(SYNTH_LIBS)
 	@echo "reference of pte_lane"
 	@$(SYNTH) ref --top pte_lane $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/$*/in/ref.v --findings $(EQUIV_DIR)/$*/in/findings.txt $(LANE_RTL)
-	python3 tests/eqcheck/drop_outputs.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/$*/in/net.v
+	python3 tests/equivalence/drop_outputs.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/$*/in/net.v
 	@golden_x=free; grep -q '^x ' $(EQUIV_DIR)/$*/in/findings.txt && golden_x=dont_care; \
 	sed -e 's|@TOP@|pte_lane|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)),'$(lib)'))|" \
