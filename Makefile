@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+BUILD := build
+
+.DEFAULT_GOAL := help
+.SECONDEXPANSION:
+.PHONY: help synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench early early-lane early-top ci signoff FORCE
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) files)
+LANE_RTL := $(call design_files,designs/pte_lane.json)
+TOP_RTL := $(call design_files,designs/pte_top.json)
+LANE_SDC := constraints/pte_lane_func.sdc
+TOP_SDC := constraints/pte_top_func.sdc
+
+# a stage's stamp is rewritten only when the hash of its inputs changes, so that
+# make redoes the stage for a change of content and not of dates
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+include flow/flow.mk
+
+LANE_PLACED_DEF ?= $(BUILD)/lane/3_place.def
+LANE_PLACED_NETLIST ?= $(BUILD)/lane/3_place.v
+PLACE_LANE ?= place-lane
+CHECK_FLOORPLAN ?= check-floorplan
+
+help:
+	@echo "synth-lane synth-top     synthesis of each level"
+	@echo "eqcheck-lane             equivalence of the lane's synthesized netlist with the RTL"
+	@echo "eqcheck-lane-placed      the same for the placed netlist (LANE_PLACED_NETLIST)"
+	@echo "bench                    sign-off's design and bench checks on both levels"
+	@echo "early                    sign-off's early checks on both levels"
+	@echo "ci                       the whole CI sequence"
+	@echo "signoff                  full sign-off of the lane, then the top"
+
+synth-lane: $(LANE_SYNTH_NETLIST)
+synth-top: $(TOP_SYNTH_NETLIST)
+
+eqcheck-lane: $(BUILD)/eqcheck/lane_synth/verdict
+	@cat $<
+eqcheck-lane-placed: $(BUILD)/eqcheck/lane_placed/verdict
+	@cat $<
+
+# sign-off
+# each run gets its own folder, which sign-off empties first
+SIGNOFF_JOBS ?= 4
+
+bench:
+	signoff run signoff/pte_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pte_lane.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/pte_top.toml --only lock,design,bench --out $(BUILD)/signoff/pte_top.bench -j $(SIGNOFF_JOBS)
+
+early: early-lane early-top
+
+early-lane: $$(LANE_PLACED_DEF)
+	signoff run signoff/pte_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/pte_lane.early -j $(SIGNOFF_JOBS)
+
+# the top is judged on its synthesized netlist until it is placed
+early-top: $(TOP_SYNTH_NETLIST)
+	signoff run signoff/pte_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/pte_top.early -j $(SIGNOFF_JOBS)
+
+signoff:
+	signoff run signoff/pte_lane.toml --out $(BUILD)/signoff/pte_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/pte_top.toml --out $(BUILD)/signoff/pte_top -j $(SIGNOFF_JOBS)
+
+# CI
+# every step runs even when an earlier one fails, and a step whose input is missing fails
+CI_STEPS := bench $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

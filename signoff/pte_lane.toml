@@ -1,0 +1,49 @@
+include = "signoff/pte_lane.limits.toml"
+design = "designs/pte_lane.json"
+
+[vars]
+layout = "build/lane"
+
+[files]
+synth = "build/synth/pte_lane/pte_lane.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pte_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pte_lane_shift.sdc"]
+
+# the scan pins are wired from the top's west edge, not from spine registers
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# every other pin is launched or captured by a register in the top's spine
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains during placement"

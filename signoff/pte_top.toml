@@ -1,0 +1,87 @@
+include = "signoff/pte_top.limits.toml"
+design = "designs/pte_top.json"
+
+# axi_clk is clk divided by two outside the block, with its rising edges on clk's
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+layout = "build/top"
+lane = "build/lane"
+
+[files]
+synth = "build/synth/pte_top/pte_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pte_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pte_top_shift.sdc"]
+
+# the tester drives and reads the chains with 40% of the chain's clock period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# in shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = ["fill_*", "point_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "pte_lane"
+lef = "$lane/pte_lane.lef"
+gds = "$lane/final.gds"
+lib = { slow = "$lane/pte_lane_slow.lib", typical = "$lane/pte_lane_typical.lib", fast = "$lane/pte_lane_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw reset pins around the synchronizers, and the tester holds them static while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched into four chains during placement, and the lanes' chains are stitched in their own layout"
