@@ -1,0 +1,85 @@
+PNR ?= openroad
+GUI_IMAGE ?= openroad
+PNR_THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: floorplan-lane pdn-lane place-lane cts-lane eco-lane image-lane check-floorplan test-check-floorplan \
+  test-flow-checks
+
+# lane layout
+LANE_DIR := $(BUILD)/lane
+LANE_FLOW := flow/pte_lane/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
+LANE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LANE_DIR) FLOW_SETUP=flow/pte_lane/setup.tcl \
+  FLOW_NETLIST=$(LANE_SYNTH_NETLIST) FLOW_SDC=$(LANE_SDC) ECO_STAGE=$(LANE_ECO_STAGE) ECO_EDITS=$(LANE_ECO)
+
+# $(call lane_stage,STAGE,SCRIPT) runs one stage and shows its own summary lines
+define lane_stage
+	@mkdir -p $(LANE_DIR)/logs
+	@echo "$(1): $(PNR), $(PNR_THREADS) threads, log in $(LANE_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(LANE_ENV) $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/pte_lane/$(2).tcl > $(LANE_DIR)/logs/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E '^(macro row|outline|pins|scan |constraint check|macro check|supply check|[0-9]_[a-z_]+:|timing at)' $(LANE_DIR)/logs/$(1).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(LANE_DIR)/logs/$(1).log; exit 1; fi
+endef
+
+$(LANE_DIR)/%.stamp: STAMP_TEXT = $(PNR) $(PNR_THREADS) $(PLATFORM_DIR)
+
+$(LANE_DIR)/1_floorplan.stamp: $(LANE_SYNTH_NETLIST) $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/floorplan.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/1_floorplan.def &: $(LANE_DIR)/1_floorplan.stamp
+	$(call lane_stage,1_floorplan,floorplan)
+
+$(LANE_DIR)/2_pdn.stamp: $(LANE_DIR)/1_floorplan.odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/pdn.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/2_pdn.odb $(LANE_DIR)/2_pdn.def &: $(LANE_DIR)/2_pdn.stamp
+	$(call lane_stage,2_pdn,pdn)
+
+$(LANE_DIR)/3_place.stamp: $(LANE_DIR)/2_pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/place.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def $(LANE_DIR)/3_place.v $(LANE_DIR)/scan_chains.txt &: $(LANE_DIR)/3_place.stamp
+	$(call lane_stage,3_place,place)
+
+$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/cts.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def &: $(LANE_DIR)/4_cts.stamp
+	$(call lane_stage,4_cts,cts)
+
+# an ECO on a saved stage, from a file of edits (LANE_ECO)
+LANE_ECO_STAGE ?= 4_cts
+eco-lane: $(LANE_DIR)/$(LANE_ECO_STAGE).odb
+	@test -n "$(LANE_ECO)" || { echo "eco-lane needs LANE_ECO, the file of edits"; exit 1; }
+	$(call lane_stage,$(LANE_ECO_STAGE)_eco,eco)
+
+floorplan-lane: $(LANE_DIR)/1_floorplan.odb
+pdn-lane: $(LANE_DIR)/2_pdn.odb
+place-lane: $(LANE_DIR)/3_place.odb
+cts-lane: $(LANE_DIR)/4_cts.odb
+
+# floorplan and scan targets, held against the placed lane
+check-floorplan: $(LANE_DIR)/3_place.def
+	@mkdir -p $(LANE_DIR)/reports
+	@$(LANE_ENV) CHECK_DEF=$< $(PNR) -exit -no_init flow/check_floorplan.tcl > $(LANE_DIR)/reports/check_floorplan.rpt 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|FAIL|floorplan check)' $(LANE_DIR)/reports/check_floorplan.rpt; \
+	if [ $$status -ne 0 ]; then tail -5 $(LANE_DIR)/reports/check_floorplan.rpt; exit 1; fi
+
+test-check-floorplan: $(LANE_DIR)/3_place.def
+	PNR="$(PNR)" $(LANE_ENV) python3 tests/flow/check_floorplan_test.py $< $(LANE_DIR)/tests
+
+# the flow's own checks, each on a damaged copy of the placed lane
+test-flow-checks: $(LANE_DIR)/3_place.odb
+	$(LANE_ENV) TEST_DIR=$(LANE_DIR)/tests $(PNR) -exit -no_init -threads $(PNR_THREADS) tests/flow/flow_checks_test.tcl \
+	  > $(LANE_DIR)/logs/flow_checks_test.log 2>&1; status=$$?; \
+	  grep -E '^(placed lane|unmatched|unconstrained|macro_overlap|unconnected|[0-9]+ passed)' $(LANE_DIR)/logs/flow_checks_test.log; \
+	  test $$status -eq 0
+
+# picture of the placed lane
+image-lane: runs/images/lane_placed.png
+runs/images/lane_placed.png: $(LANE_DIR)/3_place.def flow/lib/image.tcl
+	@mkdir -p $(LANE_DIR)/logs
+	QT_QPA_PLATFORM=offscreen $(LANE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+	  $(GUI_IMAGE) -exit -no_init flow/lib/image.tcl > $(LANE_DIR)/logs/image.log 2>&1 || { tail -5 $(LANE_DIR)/logs/image.log; exit 1; }
+
+include flow/pte_top/rules.mk

@@ -1,0 +1,121 @@
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# any finding of check_setup fails the stage
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set findings [string trim [sta::redirect_string_end]]
+  if {$findings ne ""} {
+    puts $findings
+    error "constraint check failed"
+  }
+  puts "constraint check: every endpoint constrained, every register clocked"
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set macros [block_macros]
+
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach term [$macro getITerms] {
+      if {[[$term getMTerm] getSigType] ni {POWER GROUND} && ![pin_on_track $term]} {
+        lappend faults "$name/[[$term getMTerm] getName] is off its routing track"
+        break
+      }
+    }
+  }
+
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set second [[lindex $macros $j] getBBox]
+      if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
+          [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+
+  if {[llength $faults] > 0} {
+    foreach fault $faults {
+      puts "macro: $fault"
+    }
+    error "[llength $faults] macro placement faults"
+  }
+  puts "macro check: [llength $macros] macros inside the core, on grid, without overlap"
+}
+
+# the pin's centre must sit on a track of its layer across the pin's direction
+proc pin_on_track {term} {
+  set mpin [lindex [[$term getMTerm] getMPins] 0]
+  set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  set box [$term getBBox]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [$grid getGridY]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tracks [$grid getGridX]
+  }
+  return [expr {[lsearch -exact -integer -sorted $tracks $centre] >= 0}]
+}
+
+# every supply pin on a net, and each supply net one connected grid
+proc check_supplies {} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        lappend missing "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    puts "unconnected supply pins: [lrange $missing 0 19]"
+    error "[llength $missing] supply pins are on no net"
+  }
+
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {[catch {check_power_grid -net [$net getName]} message]} {
+        error "supply net [$net getName] fails the grid check: $message"
+      }
+    }
+  }
+  puts "supply check: every supply pin connected, every supply net one grid"
+}

@@ -1,0 +1,33 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/pte_lane/setup.tcl
+foreach library {design checks reports scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+restore_stage 2_pdn $::env(FLOW_SDC)
+
+# first placement, for the scan order
+global_placement -density $place_density
+
+stitch_scan_chains $scan_chain_count scan_in scan_out $build_dir/scan_chains.txt
+global_connect
+check_constraints
+
+# timing-driven placement of the stitched netlist
+global_placement -density $place_density -timing_driven
+report_stage 3_global_place
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,56 @@
+set design pte_lane
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+
+# libraries
+set vt_flavors {R L SL}
+set corner SS
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.53
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel 8.0
+set min_row_width 14.0
+
+# placed standard-cell area with taps, taken from the first placed netlist
+set placed_cell_area 7220.0
+
+# pins
+set pin_layer M5
+set pin_pitch 0.288
+set pin_length 0.192
+set pin_groups {
+  broadcast {bc_valid bc_kind* bc_row* bc_beat* bc_data*}
+  point {pt_valid pt_data*}
+  drain {dr_valid dr_index* dr_data*}
+  control {rst_n lane_id* done}
+  scan {test_mode scan_en scan_in* scan_out*}
+}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+set supply_pin_layer M6
+
+# scan
+set scan_chain_count 8
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.62
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 10
