@@ -77,7 +77,8 @@
   "model": "model/pte_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pte_lane"
   ],
   "platform": "asap7",
   "flow": {
