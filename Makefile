@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench early early-lane early-top ci signoff FORCE
+.PHONY: help synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
 
 comma := ,
 empty :=
@@ -53,8 +53,12 @@ eqcheck-lane-placed: $(BUILD)/eqcheck/lane_placed/verdict
 # each run gets its own folder, which sign-off empties first
 SIGNOFF_JOBS ?= 4
 
-bench:
+bench: bench-lane bench-top
+
+bench-lane:
 	signoff run signoff/pte_lane.toml --only lock,design,bench --out $(BUILD)/signoff/pte_lane.bench -j $(SIGNOFF_JOBS)
+
+bench-top:
 	signoff run signoff/pte_top.toml --only lock,design,bench --out $(BUILD)/signoff/pte_top.bench -j $(SIGNOFF_JOBS)
 
 early: early-lane early-top
@@ -72,7 +76,7 @@ signoff:
 
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
-CI_STEPS := bench $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
+CI_STEPS := bench-lane bench-top $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
 
 ci:
 	@passed=0; failed=0; \
