@@ -59,5 +59,7 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report
-  puts "timing at $stage: [format {WNS %.1f ps, TNS %.1f ps} [sta::worst_slack -max] [sta::total_negative_slack -max]]"
+  puts "timing at $stage: [format {WNS %.1f ps, TNS %.1f ps} [sta::worst_slack -max] [sta::total_negative_slack -max]],\
+ [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
+ [sta::max_fanout_violation_count] fanout violations"
 }

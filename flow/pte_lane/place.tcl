@@ -23,6 +23,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
