@@ -1,0 +1,130 @@
+module pte_result_port
+  import pte_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              core_rst_n,
+  input  logic                              scan_en,
+
+  input  logic                              sum_valid,
+  input  logic signed [RESULT_WIDTH-1:0]    sum,
+
+  output logic                              result_valid,
+  input  logic                              result_ready,
+  output logic [63:0]                       result_data,
+  output logic                              credit_return
+);
+
+  // the head register is the eighth word of the buffer
+  localparam int DEPTH = 7;
+  localparam logic [2:0] LAST_ENTRY = 3'(DEPTH - 1);
+
+  logic                           south_valid;
+  logic signed [RESULT_WIDTH-1:0] south_word;
+  logic signed [RESULT_WIDTH-1:0] head_word;
+  logic signed [RESULT_WIDTH-1:0] store [DEPTH];
+  logic [2:0]                     write_pointer;
+  logic [2:0]                     read_pointer;
+  logic [2:0]                     count;
+  logic                           south_clk;
+  logic                           head_clk;
+  logic                           head_free;
+  logic                           from_store;
+  logic                           from_south;
+  logic                           head_load;
+  logic                           push;
+  logic signed [RESULT_WIDTH-1:0] stored_word;
+
+  // south-edge register
+  pte_clock_gate u_south_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .test_enable(scan_en),
+    .gclk(south_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    south_word <= sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      south_valid <= 1'b0;
+    end else begin
+      south_valid <= sum_valid;
+    end
+  end
+
+  // buffer control
+  assign head_free = !result_valid || result_ready;
+  assign from_store = head_free && count != 3'd0;
+  assign from_south = head_free && count == 3'd0 && south_valid;
+  assign head_load = from_store || from_south;
+  assign push = south_valid && !from_south;
+  assign credit_return = result_valid && result_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 3'd0;
+    end else begin
+      if (head_free) begin
+        result_valid <= count != 3'd0 || south_valid;
+        count <= count == 3'd0 ? 3'd0 : count - 3'd1 + 3'(south_valid);
+      end else begin
+        count <= count + 3'(south_valid);
+      end
+      if (push) begin
+        write_pointer <= write_pointer == LAST_ENTRY ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (from_store) begin
+        read_pointer <= read_pointer == LAST_ENTRY ? 3'd0 : read_pointer + 3'd1;
+      end
+    end
+  end
+
+  // buffer entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic                           entry_clk;
+    logic signed [RESULT_WIDTH-1:0] entry_word;
+
+    pte_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && write_pointer == 3'(entry)),
+      .test_enable(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= south_word;
+    end
+
+    assign store[entry] = entry_word;
+  end
+
+  // head word
+  pte_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gclk(head_clk)
+  );
+
+  // pointers stop at entry 6, so code 7 reads entry 0
+  always_comb begin
+    stored_word = store[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == 3'(entry)) begin
+        stored_word = store[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head_word <= count != 3'd0 ? stored_word : south_word;
+  end
+
+  assign result_data = 64'(head_word);
+
+endmodule
