@@ -1,0 +1,103 @@
+module pte_point_dist
+  import pte_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      core_rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      point_valid,
+  output logic                      point_ready,
+  input  logic [2:0]                point_lane,
+  input  logic [63:0]               point_data,
+
+  input  logic                      port_hold,
+  input  logic                      clear_points,
+
+  output logic [LANES-1:0]          pt_valid,
+  output logic [3:0][63:0]          pt_data,
+  output logic [LANES-1:0][9:0]     point_count,
+  output logic                      point_overflow
+);
+
+  logic        point_fire;
+  logic        taken_valid;
+  logic [2:0]  taken_lane;
+  logic [63:0] taken_data;
+  logic        taken_clk;
+  logic        lane_full;
+  logic        point_write;
+
+  assign point_fire = point_valid && point_ready;
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      point_ready <= 1'b0;
+      taken_valid <= 1'b0;
+    end else begin
+      point_ready <= !port_hold;
+      taken_valid <= point_fire;
+    end
+  end
+
+  pte_clock_gate u_taken_gate (
+    .clk(clk),
+    .enable(point_fire),
+    .test_enable(scan_en),
+    .gclk(taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_lane <= point_lane;
+    taken_data <= point_data;
+  end
+
+  // lane counts, a count of 512 has only bit 9 set
+  assign lane_full = point_count[taken_lane][9];
+  assign point_write = taken_valid && !lane_full;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pt_valid <= '0;
+      point_count <= '0;
+      point_overflow <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pt_valid[lane] <= point_write && taken_lane == 3'(lane);
+      end
+      if (clear_points) begin
+        point_count <= '0;
+        point_overflow <= 1'b0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (point_write && taken_lane == 3'(lane)) begin
+            point_count[lane] <= point_count[lane] + 10'd1;
+          end
+        end
+        if (taken_valid && lane_full) begin
+          point_overflow <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // point word, one copy for each lane column
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic        data_clk;
+    logic [63:0] data;
+
+    pte_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(point_write),
+      .test_enable(scan_en),
+      .gclk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= taken_data;
+    end
+
+    assign pt_data[column] = data;
+  end
+
+endmodule
