@@ -1,0 +1,256 @@
+module pte_sequencer
+  import pte_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              core_rst_n,
+  input  logic                              axi_rst_n,
+  input  logic                              scan_en,
+
+  input  logic                              start_toggle,
+  input  logic                              clear_toggle,
+  input  logic                              restart_toggle,
+  input  logic [POSE_FIELDS-1:0][15:0]      pose_shadow,
+
+  output logic                              beat_valid,
+  output logic [1:0]                        beat_kind,
+  output logic [5:0]                        beat_index,
+  output logic [127:0]                      beat_data,
+  output logic                              port_hold,
+  output logic                              clear_points,
+  output logic                              fill_restart,
+
+  input  logic [LANES-1:0]                  lane_done,
+  output logic [3:0]                        dr_valid,
+  output logic [3:0][4:0]                   dr_index,
+  input  logic                              credit_return,
+
+  output logic                              busy,
+  output logic                              pending,
+  output logic                              start_copy,
+  output logic [15:0]                       iterations
+);
+
+  // cycles after the start beat before done is trusted, the lane gets four cycles to lower it
+  localparam logic [2:0] DONE_GUARD = 3'd5;
+  localparam logic [3:0] CREDITS = 4'd8;
+  localparam logic [4:0] LAST_WORD = 5'(RESULT_WORDS - 1);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FLUSH,
+    CLEAR,
+    POSE,
+    LAUNCH,
+    WAIT,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic [2:0]  step;
+  logic [3:0]  credit;
+  logic        clear_copy;
+  logic        restart_copy;
+  logic        axi_reset_held;
+  logic        commands_masked;
+  logic        start_event;
+  logic        clear_event;
+  logic        restart_event;
+  logic        start_waiting;
+  logic        take;
+  logic        issue;
+  logic        last_issue;
+  logic        pending_next;
+  logic [LANES-1:0] done_seen;
+  logic [4:0]  drain_index;
+  logic [4:0]  drain_index_next;
+  logic        iteration_done;
+
+  logic [POSE_FIELDS-2:0][15:0] queued_pose;
+  logic [3:0]                   queued_j_shift;
+  logic                         pose_clk;
+
+  // command toggles from the register slave
+  always_ff @(posedge clk) begin
+    start_copy <= start_toggle;
+    clear_copy <= clear_toggle;
+    restart_copy <= restart_toggle;
+    axi_reset_held <= !axi_rst_n;
+  end
+
+  // the slave clears its toggles a cycle into its own reset, so a change seen later in that reset is no command
+  assign commands_masked = !core_rst_n || (!axi_rst_n && axi_reset_held);
+  assign start_event = start_toggle != start_copy && !commands_masked;
+  assign clear_event = clear_toggle != clear_copy && !commands_masked;
+  assign restart_event = restart_toggle != restart_copy && !commands_masked;
+  assign fill_restart = restart_event;
+
+  // pose snapshot
+  pte_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable(start_event),
+    .test_enable(scan_en),
+    .gclk(pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
+    queued_pose <= pose_shadow[POSE_FIELDS-2:0];
+    queued_j_shift <= pose_shadow[F_J_SHIFT][3:0];
+  end
+
+  // next state
+  assign start_waiting = start_event || pending;
+  // word 0 is read in the cycle that sees every lane done
+  assign issue = credit != 4'd0 && (state == DRAIN || (state == WAIT && step == 3'd0 && &done_seen));
+  assign last_issue = issue && drain_index == LAST_WORD - 5'd1;
+
+  always_comb begin
+    state_next = state;
+    take = 1'b0;
+    case (state)
+      IDLE: begin
+        if (clear_event) begin
+          state_next = FLUSH;
+        end else if (start_waiting) begin
+          take = 1'b1;
+        end
+      end
+      // a point taken in the last open cycle reaches its lane now, ahead of the clear beat
+      FLUSH: begin
+        state_next = CLEAR;
+      end
+      CLEAR: begin
+        state_next = IDLE;
+        take = start_waiting;
+      end
+      POSE: begin
+        if (step == 3'd2) begin
+          state_next = LAUNCH;
+        end
+      end
+      LAUNCH: begin
+        state_next = WAIT;
+      end
+      WAIT: begin
+        if (step == 3'd0 && &done_seen) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (last_issue) begin
+          state_next = IDLE;
+          take = start_waiting;
+        end
+      end
+    endcase
+    if (take) begin
+      state_next = POSE;
+    end
+  end
+
+  assign pending_next = start_waiting && !take;
+  assign port_hold = state_next != IDLE || pending_next;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      state <= IDLE;
+      step <= 3'd0;
+      pending <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      state <= state_next;
+      pending <= pending_next;
+      busy <= state_next == POSE || state_next == LAUNCH || state_next == WAIT || state_next == DRAIN;
+      if (take) begin
+        step <= 3'd0;
+      end else if (state == POSE) begin
+        step <= step + 3'd1;
+      end else if (state == LAUNCH) begin
+        step <= DONE_GUARD;
+      end else if (state == WAIT && step != 3'd0) begin
+        step <= step - 3'd1;
+      end
+    end
+  end
+
+  // broadcast beats
+  assign beat_valid = state == CLEAR || state == POSE || state == LAUNCH;
+  assign clear_points = state == CLEAR;
+
+  always_comb begin
+    beat_kind = BC_START;
+    beat_index = 6'd0;
+    beat_data = '0;
+    if (state == CLEAR) begin
+      beat_kind = BC_CLEAR;
+    end
+    if (state == POSE) begin
+      beat_kind = BC_POSE;
+      beat_index = {4'd0, step[1:0]};
+      if (step[1:0] == 2'd0) begin
+        beat_data = queued_pose[7:0];
+      end
+      if (step[1:0] == 2'd1) begin
+        beat_data = queued_pose[15:8];
+      end
+      if (step[1:0] == 2'd2) begin
+        beat_data = {92'd0, queued_j_shift, queued_pose[17:16]};
+      end
+    end
+  end
+
+  // lane done, captured beside each lane
+  always_ff @(posedge clk) begin
+    done_seen <= lane_done;
+  end
+
+  // drain with credits against the result buffer
+  always_comb begin
+    drain_index_next = drain_index;
+    if (issue) begin
+      drain_index_next = drain_index + 5'd1;
+    end else if (state == WAIT) begin
+      drain_index_next = 5'h1f;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      credit <= CREDITS;
+      drain_index <= 5'd0;
+      iteration_done <= 1'b0;
+      iterations <= 16'd0;
+    end else begin
+      if (credit_return) begin
+        credit <= credit - 4'(issue) + 4'd1;
+      end else begin
+        credit <= credit - 4'(issue);
+      end
+      drain_index <= drain_index_next;
+      iteration_done <= last_issue;
+      iterations <= iterations + 16'(iteration_done);
+    end
+  end
+
+  // drain read, one copy for each lane column
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic       read_valid;
+    logic [4:0] read_index;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        read_valid <= 1'b0;
+      end else begin
+        read_valid <= issue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_index <= drain_index_next;
+    end
+
+    assign dr_valid[column] = read_valid;
+    assign dr_index[column] = read_index;
+  end
+
+endmodule
