@@ -12,6 +12,7 @@ module pte_accumulate
   input  logic signed [21:0]       pr,
   input  logic signed [15:0]       res,
   output logic                     retire,
+  output logic                     clearing,
   input  logic                     dr_valid,
   input  logic [4:0]               dr_index,
   output logic [SUM_WIDTH-1:0]     dr_data
@@ -215,7 +216,6 @@ module pte_accumulate
   // the start clears the chains by rotating zeros through them for seven
   // cycles, which costs a gate at each adder instead of one at every bit
   logic [6:0] sweep;
-  logic       sweeping;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,18 +225,18 @@ module pte_accumulate
     end
   end
 
-  assign sweeping = |sweep;
+  assign clearing = |sweep;
 
   pte_clock_gate u_hessian_gate (
     .clk(clk),
-    .enable(hessian_valid[0] || sweeping),
+    .enable(hessian_valid[0] || clearing),
     .test_enable(scan_en),
     .gclk(hessian_clk)
   );
 
   pte_clock_gate u_gradient_gate (
     .clk(clk),
-    .enable(gradient_valid || sweeping),
+    .enable(gradient_valid || clearing),
     .test_enable(scan_en),
     .gclk(gradient_clk)
   );
@@ -251,13 +251,13 @@ module pte_accumulate
   always_ff @(posedge hessian_clk) begin
     for (int m = 0; m < 3; m++) begin
       hessian_sum[m][5:0] <= hessian_sum[m][6:1];
-      hessian_sum[m][6] <= sweeping ? '0 : hessian_sum[m][0] + SUM_WIDTH'(signed'(hessian_p[m][0][45:8]));
+      hessian_sum[m][6] <= clearing ? '0 : hessian_sum[m][0] + SUM_WIDTH'(signed'(hessian_p[m][0][45:8]));
     end
   end
 
   always_ff @(posedge gradient_clk) begin
     gradient_sum[5:0] <= gradient_sum[6:1];
-    gradient_sum[6] <= sweeping ? '0 : gradient_sum[0] + SUM_WIDTH'(signed'(gradient_p[0]));
+    gradient_sum[6] <= clearing ? '0 : gradient_sum[0] + SUM_WIDTH'(signed'(gradient_p[0]));
   end
 
   // valid points in 23:0, outliers from 24 up

@@ -6,6 +6,7 @@ module pte_issue
   input  logic       start,
   input  logic [9:0] count,
   input  logic       retire,
+  input  logic       clearing,
   output logic       read,
   output logic [8:0] read_index,
   output logic       done
@@ -67,7 +68,7 @@ module pte_issue
     if (!rst_n) begin
       done <= 1'b1;
     end else begin
-      done <= !start && !active && !read && pending == '0;
+      done <= !start && !active && !read && pending == '0 && !clearing;
     end
   end
 

@@ -77,6 +77,7 @@ module pte_lane
   logic        point_valid;
   logic [63:0] point;
   logic        retire;
+  logic        clearing;
 
   pte_point_store u_store (
     .clk(clk),
@@ -97,6 +98,7 @@ module pte_lane
     .start(start),
     .count(point_count),
     .retire(retire),
+    .clearing(clearing),
     .read(read),
     .read_index(read_index),
     .done(done)
@@ -267,6 +269,7 @@ module pte_lane
     .pr(pr),
     .res(res),
     .retire(retire),
+    .clearing(clearing),
     .dr_valid(dr_valid),
     .dr_index(dr_index),
     .dr_data(dr_data)

@@ -118,7 +118,7 @@ module lane_tb;
     end
   endtask
 
-  task automatic run(input int iteration);
+  task automatic run(input int iteration, input bit empty);
     logic [127:0] record;
     longint       started;
     logic [47:0]  got;
@@ -156,7 +156,10 @@ module lane_tb;
       dr_index = 5'(w);
       step();
       got = dr_data;
-      if (got !== expect_sum[iteration * WORDS + w]) begin
+      if (empty && got !== '0) begin
+        $display("FAIL empty store, word %0d: lane %h", w, got);
+        errors++;
+      end else if (!empty && got !== expect_sum[iteration * WORDS + w]) begin
         $display("FAIL iteration %0d word %0d: lane %h, model %h", iteration + 1, w, got, expect_sum[iteration * WORDS + w]);
         errors++;
       end
@@ -210,8 +213,12 @@ module lane_tb;
       if (i < tiles) begin
         fill(i);
       end
-      run(i);
+      run(i, 1'b0);
     end
+
+    // an empty store gives zero sums, done must wait for the clear
+    beat(2'd3, 0, 0, '0);
+    run(iterations - 1, 1'b1);
 
     if (first_retire >= 0) begin
       $display("point path: store read to last sum %0d cycles", first_retire - first_read + 1);
