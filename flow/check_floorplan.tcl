@@ -57,7 +57,7 @@ if {"settings" ni $misses} {
   pass settings "53% target, $chain_target chains, layers within M1 to $top_layer_target"
 }
 
-# keep-outs: each macro with its halo
+# keep-outs of the macros
 set keepouts {}
 set macros [block_macros]
 foreach macro $macros {

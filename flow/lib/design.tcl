@@ -1,7 +1,3 @@
-proc vt_name {flavor} {
-  return "${flavor}VT"
-}
-
 proc read_lefs {} {
   global platform_dir vt_flavors macro_masters
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,7 +14,7 @@ proc liberty_files {} {
   set dir $platform_dir/lib/NLDM
   set files {}
   foreach flavor $vt_flavors {
-    set vt [vt_name $flavor]
+    set vt ${flavor}VT
     lappend files $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     lappend files $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
@@ -99,10 +95,29 @@ proc stage_path {stage extension} {
   return $build_dir/$stage.$extension
 }
 
+# taps, fill and decap have no signal pin and stay out of the netlist
+proc physical_masters {} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          incr signals
+        }
+      }
+      if {[$master isCore] && $signals == 0} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 proc save_stage {stage} {
   write_db [stage_path $stage odb]
   write_def [stage_path $stage def]
-  write_verilog [stage_path $stage v]
+  write_verilog -remove_cells [physical_masters] [stage_path $stage v]
   write_sdc [stage_path $stage sdc]
 }
 

@@ -12,8 +12,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid: M1 and M2 rails on every row boundary, M5 and M6 straps every 20 rows.
-# The M6 straps are the lane's supply pins, reached by the top's M7.
+# The standard-cell grid has M1 and M2 rails on the row boundaries and M5 and M6 straps every
+# 20 rows. The M6 straps are the lane's supply pins, which the top reaches from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
