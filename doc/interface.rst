@@ -65,10 +65,16 @@ uncertainty of every path between the clocks.
 Register map
 ------------
 
-The register slave has 32-bit registers at word addresses. Byte strobes are
-honoured on the parameter and pose registers. Reads of unmapped addresses
-return 0 with OKAY, and writes to them or to read-only registers are
+The register slave has 32-bit registers at word addresses, and address bits
+1:0 are ignored. Byte strobes are honoured on the parameter and pose
+registers and ignored on CONTROL. Reads of unmapped addresses and of CONTROL
+return 0 with OKAY, and writes to unmapped or read-only registers are
 ignored with OKAY. ``rresp`` is always OKAY.
+
+The slave takes one access at a time. A write is taken once both its address
+and its data are offered. When a write and a read are offered in the same
+cycle the write is taken first, so a read of the same address returns the
+written value.
 
 ========= ================ ====== ===============================================
 Address   Name             Access Content
@@ -116,13 +122,16 @@ STATUS bits:
 ====== ================= ==============================================================
 Bits   Name              Meaning
 ====== ================= ==============================================================
-0      BUSY              an iteration is running (start taken, last word not yet issued)
-1      START_QUEUED      a start has been accepted and has not begun
+0      BUSY              an iteration is running (start taken, 29th word not yet read
+                         from the lanes)
+1      START_QUEUED      a start has been accepted and has not begun; it can read 1 for
+                         one cycle after a START from idle
 2      CORE_RESET        the clk domain is in reset
 4      START_CANCELLED   sticky: a reset of the clk domain cancelled a queued or running
                          iteration
 5      POINT_OVERFLOW    sticky: a point was discarded because its lane held 512
-31:16  ITERATIONS        iterations whose 29th word has been issued, modulo 2^16
+31:16  ITERATIONS        iterations whose 29th word has been read from the lanes,
+                         modulo 2^16, cleared by ``rst_n``
 ====== ================= ==============================================================
 
 Commands
@@ -142,7 +151,7 @@ write whose response comes after the START write's response cannot change
 the iteration that it queued, so the host may write the next pose while an
 iteration runs and one more is queued. One start can be queued behind a
 running iteration. It begins when the running iteration has issued its 29th
-word to the result buffer, and from idle it begins at once.
+word from the lanes, and from idle it begins at once.
 
 Iteration
 ---------
@@ -151,7 +160,8 @@ An iteration broadcasts the snapshot to the lanes, runs every point held
 by every lane through the lane datapath, and sends the 29 result words of
 :doc:`arithmetic` in order on the result port, exactly 29 for each START
 that was answered OKAY and not cancelled. BUSY is 1 from the cycle that
-takes the start until the 29th word enters the result buffer.
+takes the start until the drain reads the 29th word from the lanes, six
+cycles before that word reaches ``result_data``.
 
 Fill and point transfers
 ------------------------
@@ -165,7 +175,12 @@ The tile is loaded in row-major order: 64 beats a row, beat ``b`` of row
 ``r`` holding columns ``4b`` to ``4b + 3``. The fill position counts accepted
 beats and returns to 0 after the 7,744th beat (121 rows) or on FILL_RESTART.
 Fill beats may arrive interleaved with point beats and register accesses in
-any order.
+any order. A fill beat taken in the cycle in which FILL_RESTART reaches the
+core is written at its old position, and the position then returns to 0.
+Points sent around a CLEAR_POINTS write may land before or after the clear,
+so the host must wait for the write's response before sending the new
+points. The fill and point ports are not ready for about three cycles while
+a clear or restart is carried out.
 
 A point is appended to the store of the lane named by ``point_lane``. A point
 for a lane that already holds 512 is accepted and discarded: that lane's
@@ -204,7 +219,9 @@ Reset of the clk domain alone (``rst_n``):
 Reset of the axi_clk domain alone (``axi_rst_n``):
 
 * the register slave holds ``awready``, ``wready`` and ``arready`` at 0, drops
-  any access in progress, and returns the pose shadow to its reset values,
+  any access in progress, and returns the pose shadow to its reset values.
+  A START taken in the cycle in which the reset takes effect is acted on,
+  but its response is lost,
 * START_CANCELLED is cleared,
 * an iteration already queued or running is not changed: it runs with its
   snapshot and sends its 29 words,

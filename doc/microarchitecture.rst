@@ -57,7 +57,8 @@ bc_beat[5:0]       in    fill: beat in the row 0 .. 63; pose: beat 0 .. 2
 bc_data[127:0]     in    fill: four pixels; pose: eight 16-bit fields
 pt_valid           in    point write for this lane
 pt_data[63:0]      in    point word
-done               out   1 when the lane is idle and its sums are final
+done               out   1 when the lane is idle and its sums are final; falls
+                         within 4 cycles of a start beat
 dr_valid           in    drain read
 dr_index[4:0]      in    result word 0 .. 28
 dr_data[47:0]      out   the word, registered, one cycle after dr_valid
