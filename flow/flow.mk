@@ -66,11 +66,11 @@ check-floorplan: $(LANE_DIR)/3_place.def
 	if [ $$status -ne 0 ]; then tail -5 $(LANE_DIR)/reports/check_floorplan.rpt; exit 1; fi
 
 test-check-floorplan: $(LANE_DIR)/3_place.def
-	PNR="$(PNR)" $(LANE_ENV) python3 tests/flow/check_floorplan_test.py $< $(LANE_DIR)/tests
+	@PNR="$(PNR)" $(LANE_ENV) python3 tests/flow/check_floorplan_test.py $< $(LANE_DIR)/tests
 
 # the flow's own checks, each on a damaged copy of the placed lane
 test-flow-checks: $(LANE_DIR)/3_place.odb
-	$(LANE_ENV) TEST_DIR=$(LANE_DIR)/tests $(PNR) -exit -no_init -threads $(PNR_THREADS) tests/flow/flow_checks_test.tcl \
+	@$(LANE_ENV) TEST_DIR=$(LANE_DIR)/tests $(PNR) -exit -no_init -threads $(PNR_THREADS) tests/flow/flow_checks_test.tcl \
 	  > $(LANE_DIR)/logs/flow_checks_test.log 2>&1; status=$$?; \
 	  grep -E '^(placed lane|unmatched|unconstrained|macro_overlap|unconnected|[0-9]+ passed)' $(LANE_DIR)/logs/flow_checks_test.log; \
 	  test $$status -eq 0
@@ -79,7 +79,7 @@ test-flow-checks: $(LANE_DIR)/3_place.odb
 image-lane: runs/images/lane_placed.png
 runs/images/lane_placed.png: $(LANE_DIR)/3_place.def flow/lib/image.tcl
 	@mkdir -p $(LANE_DIR)/logs
-	QT_QPA_PLATFORM=offscreen $(LANE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+	@QT_QPA_PLATFORM=offscreen $(LANE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 \
 	  $(GUI_IMAGE) -exit -no_init flow/lib/image.tcl > $(LANE_DIR)/logs/image.log 2>&1 || { tail -5 $(LANE_DIR)/logs/image.log; exit 1; }
 
 include flow/pte_top/rules.mk
