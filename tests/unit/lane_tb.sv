@@ -148,7 +148,11 @@ module lane_tb;
       end
       step();
     end
-    $display("iteration %0d: done %0d cycles after the start beat", iteration + 1, cycle - started);
+    if (empty) begin
+      $display("empty store: done %0d cycles after the start beat", cycle - started);
+    end else begin
+      $display("iteration %0d: done %0d cycles after the start beat", iteration + 1, cycle - started);
+    end
 
     // drain, data one cycle after the read
     for (int w = 0; w < WORDS; w++) begin
