@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""The floorplan check must pass the placed lane and fail each damaged copy of its DEF or settings."""
-
 import os
 import re
 import subprocess

@@ -1,4 +1,3 @@
-# Each check of the flow must stop the flow on a damaged copy of the placed lane.
 set flow_dir [file normalize flow]
 source $flow_dir/pte_lane/setup.tcl
 foreach library {design checks reports scan} {
