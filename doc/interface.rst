@@ -168,8 +168,10 @@ Fill and point transfers
 
 A transfer takes place in each ``clk`` cycle in which valid and ready are
 both 1. ``fill_ready`` and ``point_ready`` are 0 while the clk domain is in
-reset, while an iteration runs and while a start is queued. Data offered
-then waits; nothing is dropped.
+reset, while an iteration runs and while a start is queued. They fall in
+the core cycle after the one that takes a start, and the beats accepted up
+to then belong to the tile and point stores that the iteration uses. Data
+offered while they are 0 waits; nothing is dropped.
 
 The tile is loaded in row-major order: 64 beats a row, beat ``b`` of row
 ``r`` holding columns ``4b`` to ``4b + 3``. The fill position counts accepted
@@ -212,13 +214,20 @@ Reset of the clk domain alone (``rst_n``):
 * ``fill_ready``, ``point_ready`` and ``result_valid`` are 0 from the first
   cycle of the reset until it ends,
 * CONTROL writes with bits 0 to 2 are answered with SLVERR while CORE_RESET
-  is 1. Other register accesses proceed as usual, and the pose shadow is kept,
+  is 1, and CORE_RESET falls one ``axi_clk`` cycle after the core leaves reset,
+  so the host waits for it to read 0. Other register accesses proceed as
+  usual, and the pose shadow is kept,
+* BUSY and START_QUEUED read 0, and ITERATIONS is cleared,
+* words of a finished iteration still waiting in the result buffer are lost
+  without a status bit, so a host that resets the core must count the words
+  it has received,
 * the image banks are not cleared; the tile must be loaded again before the
   next start for defined results.
 
 Reset of the axi_clk domain alone (``axi_rst_n``):
 
-* the register slave holds ``awready``, ``wready`` and ``arready`` at 0, drops
+* the register slave holds ``awready``, ``wready``, ``arready``, ``bvalid`` and
+  ``rvalid`` at 0, drops
   any access in progress, and returns the pose shadow to its reset values.
   A START taken in the cycle in which the reset takes effect is acted on,
   but its response is lost,
