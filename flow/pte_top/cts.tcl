@@ -1,0 +1,32 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/pte_top/setup.tcl
+foreach library {design checks reports scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+restore_top 3_place
+
+# clock tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# The port budgets count from the mean arrival at the port registers, which the constraints take
+# from the tree once it is built.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# repair with the tree's latencies
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+report_stage 4_cts
+save_stage 4_cts

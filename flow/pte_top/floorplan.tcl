@@ -1,0 +1,231 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/pte_top/setup.tcl
+foreach library {design checks reports scan} {
+  source $flow_dir/lib/$library.tcl
+}
+
+read_top_design $::env(FLOW_NETLIST) $::env(FLOW_SDC)
+
+# lane queries
+set block [ord::get_db_block]
+set lanes [lsort -command compare_names [block_macros]]
+if {[llength $lanes] != $lane_count} {
+  error "the top needs $lane_count lanes, found [llength $lanes]"
+}
+foreach lane $lanes {
+  if {[[$lane getMaster] getName] ne $lane_master || ![regexp {^u_lane\d$} [$lane getName]]} {
+    error "unexpected block [$lane getName] of [[$lane getMaster] getName]"
+  }
+}
+set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
+set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite $site] ne "NULL"} {
+    set row_site [$library findSite $site]
+  }
+}
+set row_pitch [microns [$row_site getHeight]]
+set site_width [microns [$row_site getWidth]]
+check_top_constraints
+
+# outline
+# Four lanes a row, with the port column between lanes 1 and 2 and a channel beside each pair.
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+set lane_x [list 0.0]
+lappend lane_x [snap_up [expr {$lane_width + $channel_width}] $lane_step]
+lappend lane_x [snap_up [expr {[lindex $lane_x 1] + $lane_width + $port_column_width}] $lane_step]
+lappend lane_x [snap_up [expr {[lindex $lane_x 2] + $lane_width + $channel_width}] $lane_step]
+set north_y [snap_up [expr {$lane_height + $spine_height}] $row_pitch]
+set die_width [snap_up [expr {[lindex $lane_x 3] + $lane_width}] $site_width]
+set die_height [snap_up [expr {$north_y + $lane_height}] $row_pitch]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The outermost rows would put their rails half outside the die, where no via reaches them.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == [dbu $die_height]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# lanes
+# The south row is mirrored so that every lane's pin edge faces the spine.
+foreach lane $lanes {
+  regexp {(\d)$} [$lane getName] -> index
+  set x [lindex $lane_x [expr {$index % 4}]]
+  if {$index < 4} {
+    place_macro -macro_name [$lane getName] -location [list $x 0] -orientation MX -exact
+  } else {
+    place_macro -macro_name [$lane getName] -location [list $x $north_y] -orientation R0 -exact
+  }
+  $lane setPlacementStatus FIRM
+  set box [$lane getBBox]
+  if {[$box xMin] % [dbu $site_width] != 0 || [$box yMin] % [dbu $row_pitch] != 0} {
+    error "[$lane getName] is off the placement grid"
+  }
+}
+check_macros
+
+# taps, with the rows cut back around the lanes
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# channels hold buffers only
+set channels [list \
+  [expr {[lindex $lane_x 0] + $lane_width}] [lindex $lane_x 1] \
+  [expr {[lindex $lane_x 2] + $lane_width}] [lindex $lane_x 3]]
+foreach {left right} $channels {
+  create_blockage -region [list $left 0 $right $lane_height] -soft
+  create_blockage -region [list $left $north_y $right $die_height] -soft
+}
+
+# south pins
+# The port column between lanes 1 and 2 takes the fill, point and result pins in the front end's order,
+# west to east, on alternate layers.
+set south_pins {}
+foreach port {fill point result} {
+  lappend south_pins ${port}_valid ${port}_ready
+  if {$port eq "point"} {
+    for {set bit 0} {$bit < 3} {incr bit} {
+      lappend south_pins "point_lane\[$bit\]"
+    }
+  }
+  set width [expr {$port eq "fill" ? 128 : 64}]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend south_pins "${port}_data\[$bit\]"
+  }
+}
+
+set column_left [expr {[lindex $lane_x 1] + $lane_width}]
+set column_right [lindex $lane_x 2]
+set pin_step [expr {($column_right - $column_left - 2 * $south_pin_margin) / ([llength $south_pins] - 1)}]
+set index 0
+foreach port $south_pins {
+  set layer [lindex $south_pin_layers [expr {$index % 2}]]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+  set x [expr {$column_left + $south_pin_margin + $index * $pin_step}]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set track [expr {$origin + round(([dbu $x] - $origin) / double($step)) * $step}]
+  place_pin -pin_name $port -layer $layer -location [list [microns $track] 0] -force_to_die_boundary
+  incr index
+}
+
+# west pins
+# The register, clock, reset and scan pins stay within the spine's height.
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $south_pins} {
+    lappend west_pins [$bterm getName]
+  }
+}
+set spine_bottom [expr {$lane_height + $lane_halo}]
+set spine_top [expr {$north_y - $lane_halo}]
+set_io_pin_constraint -pin_names $west_pins -region left:$spine_bottom-$spine_top
+place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers
+
+puts [format "outline: die %.3f x %.3f um, lanes %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
+puts [format "spacing: channels %.3f um, port column %.3f um, spine %.3f um" \
+  [expr {[lindex $lane_x 1] - $lane_width}] [expr {$column_right - $column_left}] [expr {$north_y - $lane_height}]]
+puts [format "pins: %d south at %.3f um steps, %d west" [llength $south_pins] $pin_step [llength $west_pins]]
+
+# scan flops
+swap_scan_flops $scan_twins $scan_enable_port $synchronizers
+
+# regions
+# The register slave and the sequencer keep to the spine's west end, and the point and result ports'
+# logic to the lower half of the port column. A region keeps all other cells out, so the upper half
+# stays free for the buffers of the fill bus. Registers that drive a lane stay free to follow it.
+# The regions are made after the scan swap, which replaces the flops.
+proc drives_lane {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master isBlock]} {
+          return 1
+        }
+        if {[$sink isInputSignal] && [llength [signal_inputs $master]] == 1} {
+          foreach term [[$sink getInst] getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend next [$term getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc make_region {name box} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  return $region
+}
+
+proc fence {name box patterns} {
+  set region [make_region $name $box]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && ![drives_lane $inst]} {
+        $region addInst $inst
+      }
+    }
+  }
+  puts [format "region %s: %d cells in {%s} um" $name [llength [$region getRegionInsts]] \
+    [join [lmap value $box {format %.3f $value}]]]
+}
+fence west_end [list 0 $spine_bottom $west_end_width $spine_top] $west_end_modules
+fence port_column [list $column_left 0 $column_right [expr {$port_column_share * $lane_height}]] $port_column_modules
+
+# The fill and beat select of the broadcast copies stands where the port column meets the spine, so
+# that each fill pin reaches every lane column's copy by the shortest way. Its cells are the logic
+# within two levels ahead of the copies' data inputs.
+set junction [make_region bus_select [list $column_left $spine_bottom $column_right $spine_top]]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match $broadcast_copies [$inst getName]]} {
+    lappend frontier [[$inst findITerm D] getNet]
+  }
+}
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach net $frontier {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
+    $junction addInst $inst
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend next [$term getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+puts [format "region bus_select: %d cells in the port column's crossing with the spine" \
+  [llength [$junction getRegionInsts]]]
+
+report_stage 1_floorplan
+save_stage 1_floorplan

@@ -1,0 +1,85 @@
+set design pte_top
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+
+# libraries
+set vt_flavors {R L SL}
+set corner SS
+set macro_masters {}
+set lane_lef $::env(LANE_LEF)
+set lane_lib $::env(LANE_LIB)
+# repairs keep to RVT and LVT, which leaves the whole SLVT share to synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* *_SL}
+
+# floorplan
+set site asap7sc7p5t
+set lane_master pte_lane
+set lane_count 8
+set channel_width 9.0
+set port_column_width 30.0
+set spine_height 40.0
+set lane_halo 1.0
+# lane origins step by a common multiple of the site width and the M1, M3, M5 and M7 pitches
+set lane_step 1.728
+
+# regions
+set west_end_width 60.0
+set west_end_modules {u_axi_regs.* u_sequencer.*}
+set port_column_modules {u_point_dist.* u_result_port.*}
+set port_column_share 0.5
+set broadcast_copies {u_fill_bcast.gen_column*.data*}
+
+# pins
+set south_pin_layers {M3 M5}
+set south_pin_margin 1.0
+set west_pin_layers {M4 M6}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_enable_port scan_en
+set synchronizers {u_core_reset_sync.* u_axi_reset_sync.*}
+set core_clock_port clk
+set register_clock_port axi_clk
+set core_chain_count 3
+
+# placement
+set place_density 0.6
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 10
+
+# the lane's views come from its own flow, so they are read beside the platform's
+proc read_top_design {netlist sdc} {
+  global design dont_use_cells lane_lef lane_lib
+  read_lefs
+  read_lef $lane_lef
+  read_libraries
+  read_liberty $lane_lib
+  read_verilog $netlist
+  link_design $design
+  read_constraints $sdc
+  set_dont_use $dont_use_cells
+  set_layout_parasitics
+}
+
+proc restore_top {stage} {
+  global lane_lib
+  read_liberty $lane_lib
+  restore_stage $stage $::env(FLOW_SDC)
+}
+
+# The first timing update prints a note on the lanes' tied pins, which the constraint check would read
+# as a finding, so the design is timed once before the check.
+proc check_top_constraints {} {
+  report_worst_slack -max
+  check_constraints
+}
