@@ -72,7 +72,7 @@ test-check-floorplan: $(LANE_DIR)/3_place.def
 test-flow-checks: $(LANE_DIR)/3_place.odb
 	@$(LANE_ENV) TEST_DIR=$(LANE_DIR)/tests $(PNR) -exit -no_init -threads $(PNR_THREADS) tests/flow/flow_checks_test.tcl \
 	  > $(LANE_DIR)/logs/flow_checks_test.log 2>&1; status=$$?; \
-	  grep -E '^(placed lane|unmatched|unconstrained|macro_overlap|unconnected|[0-9]+ passed)' $(LANE_DIR)/logs/flow_checks_test.log; \
+	  grep -E '^(placed lane|unmatched|unconstrained|bounded|multiple_clock|macro_overlap|unconnected|[0-9]+ passed)' $(LANE_DIR)/logs/flow_checks_test.log; \
 	  test $$status -eq 0
 
 # picture of the placed lane

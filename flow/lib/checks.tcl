@@ -16,13 +16,82 @@ proc block_macros {} {
   return $macros
 }
 
-# any finding of check_setup fails the stage
-proc check_constraints {} {
+# Messages that the timer prints during check_setup but that say nothing about the constraints.
+# STA-3793 lists the tied inputs of a block's timing model (the lanes' lane_id).
+set benign_messages {STA-3793}
+
+proc escape_pattern {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# an endpoint that check_setup calls unconstrained still counts as bounded when a set_max_delay reaches it
+proc bounded_by_max_delay {name} {
+  set pin [get_pins -quiet [escape_pattern $name]]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet [escape_pattern $name]]
+  }
+  if {[llength $pin] == 0} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    if {[$path_end is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc check_setup_lines {args} {
   sta::redirect_string_begin
-  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-  set findings [string trim [sta::redirect_string_end]]
-  if {$findings ne ""} {
-    puts $findings
+  check_setup -verbose {*}$args
+  return [split [string trim [sta::redirect_string_end]] "\n"]
+}
+
+# Any finding of check_setup fails the stage, but for endpoints bounded by set_max_delay alone
+# (the reset synchronizers' first stages) and the messages listed in benign_messages.
+proc check_constraints {} {
+  global benign_messages
+  set findings {}
+  set ignored {}
+  set bounded {}
+
+  set listing 0
+  foreach line [check_setup_lines -unconstrained_endpoints] {
+    if {[regexp {^\[WARNING (\S+)\]} $line -> id] && $id in $benign_messages} {
+      lappend ignored $id
+      set listing 0
+    } elseif {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {[bounded_by_max_delay $name]} {
+        lappend bounded $name
+      } else {
+        lappend findings "unconstrained endpoint $name"
+      }
+    } elseif {$line ne ""} {
+      lappend findings $line
+      set listing 0
+    }
+  }
+
+  foreach line [check_setup_lines -no_clock -multiple_clock -loops -generated_clocks] {
+    if {[regexp {^\[WARNING (\S+)\]} $line -> id] && $id in $benign_messages} {
+      lappend ignored $id
+    } elseif {$line ne ""} {
+      lappend findings $line
+    }
+  }
+
+  foreach id [lsort -unique $ignored] {
+    puts "constraint check: message $id ignored"
+  }
+  foreach name $bounded {
+    puts "constraint check: $name bounded by set_max_delay alone"
+  }
+  if {[llength $findings] > 0} {
+    foreach finding $findings {
+      puts $finding
+    }
     error "constraint check failed"
   }
   puts "constraint check: every endpoint constrained, every register clocked"

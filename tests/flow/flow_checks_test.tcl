@@ -9,8 +9,10 @@ file mkdir $work
 restore_stage 3_place $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set failures 0
+set cases 0
 
 proc expect_failure {name script} {
+  incr ::cases
   if {[catch {uplevel 1 $script} message]} {
     puts "$name: fails as it must ($message)"
   } else {
@@ -20,6 +22,7 @@ proc expect_failure {name script} {
 }
 
 # sound copy first
+incr cases
 if {[catch {check_constraints; check_macros; check_supplies} message]} {
   puts "placed lane: a check fails it ($message)"
   incr failures
@@ -36,6 +39,20 @@ read_constraints $::env(FLOW_SDC)
 
 unset_output_delay -clock clk [get_ports {dr_data[0]}]
 expect_failure unconstrained_endpoint {check_constraints}
+
+# an endpoint bounded by set_max_delay alone passes, as at sign-off
+incr cases
+set_max_delay 700 -to [get_ports {dr_data[0]}]
+if {[catch {check_constraints} message]} {
+  puts "bounded_endpoint: fails the check ($message)"
+  incr failures
+} else {
+  puts "bounded_endpoint: passes"
+}
+read_constraints $::env(FLOW_SDC)
+
+create_clock -name second -period 2000 -add [get_ports clk]
+expect_failure multiple_clock {check_constraints}
 read_constraints $::env(FLOW_SDC)
 
 set macros [block_macros]
@@ -53,5 +70,5 @@ set inst [sta::sta_to_db_inst $cell]
 [$inst findITerm VDD] disconnect
 expect_failure unconnected_supply {check_supplies}
 
-puts "[expr {5 - $failures}] passed, $failures failed"
+puts "[expr {$cases - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]
