@@ -3,8 +3,8 @@ GUI_IMAGE ?= openroad
 PNR_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: floorplan-lane pdn-lane place-lane cts-lane eco-lane image-lane check-floorplan test-check-floorplan \
-  test-flow-checks
+.PHONY: floorplan-lane pdn-lane place-lane cts-lane eco-lane views-lane image-lane check-floorplan \
+  test-check-floorplan test-flow-checks
 
 # lane layout
 LANE_DIR := $(BUILD)/lane
@@ -12,14 +12,15 @@ LANE_FLOW := flow/pte_lane/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flo
 LANE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LANE_DIR) FLOW_SETUP=flow/pte_lane/setup.tcl \
   FLOW_NETLIST=$(LANE_SYNTH_NETLIST) FLOW_SDC=$(LANE_SDC) ECO_STAGE=$(LANE_ECO_STAGE) ECO_EDITS=$(LANE_ECO)
 
-# $(call lane_stage,STAGE,SCRIPT) runs one stage and shows its own summary lines
+# $(call lane_stage,STAGE,SCRIPT[,SETTINGS]) runs one stage and shows its own summary lines
 define lane_stage
 	@mkdir -p $(LANE_DIR)/logs
 	@echo "$(1): $(PNR), $(PNR_THREADS) threads, log in $(LANE_DIR)/logs/$(1).log"
 	@start=$$(date +%s); \
-	$(LANE_ENV) $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/pte_lane/$(2).tcl > $(LANE_DIR)/logs/$(1).log 2>&1; \
+	$(LANE_ENV) $(3) $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/pte_lane/$(2).tcl > $(LANE_DIR)/logs/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(macro row|outline|pins|scan |constraint check|macro check|supply check|[0-9]_[a-z_]+:|timing at)' $(LANE_DIR)/logs/$(1).log; \
+	grep -E '^(macro row|outline|pins|scan |constraint check|macro check|supply check|[0-9]_[a-z_]+:|timing at|view |abstract)' \
+	  $(LANE_DIR)/logs/$(1).log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -20 $(LANE_DIR)/logs/$(1).log; exit 1; fi
 endef
@@ -52,6 +53,19 @@ eco-lane: $(LANE_DIR)/$(LANE_ECO_STAGE).odb
 	@test -n "$(LANE_ECO)" || { echo "eco-lane needs LANE_ECO, the file of edits"; exit 1; }
 	$(call lane_stage,$(LANE_ECO_STAGE)_eco,eco)
 
+# The lane's abstract and its timing view at each corner, each corner in a session of its own. They
+# come from the placed lane until the clock tree stage is trusted (LANE_VIEW_STAGE=4_cts).
+LANE_VIEW_STAGE ?= 3_place
+LANE_VIEWS_OUT := $(LANE_DIR)/pte_lane.lef $(LANE_DIR)/pte_lane_slow.lib $(LANE_DIR)/pte_lane_fast.lib
+
+$(LANE_DIR)/views.stamp: STAMP_TEXT = $(PNR) $(PLATFORM_DIR) $(LANE_VIEW_STAGE)
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/views.tcl FORCE
+	$(content_stamp)
+$(LANE_VIEWS_OUT) &: $(LANE_DIR)/views.stamp
+	$(call lane_stage,views_slow,views,VIEW_CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE))
+	$(call lane_stage,views_fast,views,VIEW_CORNER=FF VIEW_STAGE=$(LANE_VIEW_STAGE))
+
+views-lane: $(LANE_VIEWS_OUT)
 floorplan-lane: $(LANE_DIR)/1_floorplan.odb
 pdn-lane: $(LANE_DIR)/2_pdn.odb
 place-lane: $(LANE_DIR)/3_place.odb
