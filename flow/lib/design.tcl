@@ -1,5 +1,6 @@
+# hardened blocks come last, as block_lefs names them
 proc read_lefs {} {
-  global platform_dir vt_flavors macro_masters
+  global platform_dir vt_flavors macro_masters block_lefs
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavor $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -7,10 +8,14 @@ proc read_lefs {} {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
 }
 
+# block_libs gives each hardened block's timing views by corner
 proc liberty_files {} {
-  global platform_dir vt_flavors corner macro_masters
+  global platform_dir vt_flavors corner macro_masters block_libs
   set dir $platform_dir/lib/NLDM
   set files {}
   foreach flavor $vt_flavors {
@@ -23,6 +28,12 @@ proc liberty_files {} {
   }
   foreach master $macro_masters {
     lappend files $dir/$master.lib
+  }
+  if {[llength $block_libs] > 0} {
+    if {![dict exists $block_libs $corner]} {
+      error "no timing view of the hardened blocks at corner $corner"
+    }
+    lappend files {*}[dict get $block_libs $corner]
   }
   return $files
 }

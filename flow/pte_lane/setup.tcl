@@ -7,6 +7,8 @@ set vt_flavors {R L SL}
 set corner SS
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
+set block_lefs {}
+set block_libs {}
 
 # floorplan
 set site asap7sc7p5t

@@ -4,7 +4,7 @@ foreach library {design checks reports scan} {
   source $flow_dir/lib/$library.tcl
 }
 
-restore_top 3_place
+restore_stage 3_place $::env(FLOW_SDC)
 
 # clock tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable

@@ -4,7 +4,7 @@ foreach library {design checks reports scan} {
   source $flow_dir/lib/$library.tcl
 }
 
-restore_top $::env(ECO_STAGE)
+restore_stage $::env(ECO_STAGE) $::env(FLOW_SDC)
 
 # edits
 source $::env(ECO_EDITS)

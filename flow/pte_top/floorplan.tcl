@@ -4,7 +4,7 @@ foreach library {design checks reports scan} {
   source $flow_dir/lib/$library.tcl
 }
 
-read_top_design $::env(FLOW_NETLIST) $::env(FLOW_SDC)
+read_design $::env(FLOW_NETLIST) $::env(FLOW_SDC)
 
 # lane queries
 set block [ord::get_db_block]
@@ -26,7 +26,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_pitch [microns [$row_site getHeight]]
 set site_width [microns [$row_site getWidth]]
-check_top_constraints
+check_constraints
 
 # outline
 # Four lanes a row, with the port column between lanes 1 and 2 and a channel beside each pair.

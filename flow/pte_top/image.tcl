@@ -3,7 +3,6 @@ source $flow_dir/pte_top/setup.tcl
 source $flow_dir/lib/design.tcl
 
 read_lefs
-read_lef $lane_lef
 read_def $::env(IMAGE_DEF)
 
 # cells, lanes and pins, without the supply grid

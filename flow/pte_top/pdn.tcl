@@ -3,7 +3,7 @@ source $flow_dir/pte_top/setup.tcl
 foreach library {design checks reports scan} {
   source $flow_dir/lib/$library.tcl
 }
-restore_top 1_floorplan
+restore_stage 1_floorplan $::env(FLOW_SDC)
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

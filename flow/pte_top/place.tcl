@@ -5,14 +5,14 @@ foreach library {design checks reports scan} {
 }
 source $flow_dir/pte_top/scan.tcl
 
-restore_top 2_pdn
+restore_stage 2_pdn $::env(FLOW_SDC)
 
 # first placement, for the scan order
 global_placement -density $place_density
 
 stitch_top_chains scan_in scan_out $build_dir/scan_chains.txt
 global_connect
-check_top_constraints
+check_constraints
 
 # timing-driven placement of the stitched netlist
 global_placement -skip_initial_place -timing_driven -density $place_density

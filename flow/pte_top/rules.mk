@@ -1,12 +1,13 @@
 # top layout
-# The lane's views come from the lane's layout. LANE_VIEWS may name another folder that holds the same two files.
+# The lane's views come from the lane's layout. LANE_VIEWS may name another folder that holds the same three files.
 TOP_DIR := $(BUILD)/top
 TOP_THREADS ?= 4
 LANE_VIEWS ?= $(LANE_DIR)
-TOP_VIEWS := $(LANE_VIEWS)/pte_lane.lef $(LANE_VIEWS)/pte_lane_slow.lib
+TOP_VIEWS := $(LANE_VIEWS)/pte_lane.lef $(LANE_VIEWS)/pte_lane_slow.lib $(LANE_VIEWS)/pte_lane_fast.lib
 TOP_FLOW := flow/pte_top/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_SYNTH_NETLIST) FLOW_SDC=$(TOP_SDC) \
-  LANE_LEF=$(LANE_VIEWS)/pte_lane.lef LANE_LIB=$(LANE_VIEWS)/pte_lane_slow.lib \
+  LANE_LEF=$(LANE_VIEWS)/pte_lane.lef LANE_SLOW_LIB=$(LANE_VIEWS)/pte_lane_slow.lib \
+  LANE_FAST_LIB=$(LANE_VIEWS)/pte_lane_fast.lib \
   ECO_STAGE=$(TOP_ECO_STAGE) ECO_EDITS=$(TOP_ECO)
 
 .PHONY: floorplan-top pdn-top place-top cts-top eco-top image-top

@@ -6,8 +6,8 @@ set build_dir $::env(FLOW_BUILD)
 set vt_flavors {R L SL}
 set corner SS
 set macro_masters {}
-set lane_lef $::env(LANE_LEF)
-set lane_lib $::env(LANE_LIB)
+set block_lefs [list $::env(LANE_LEF)]
+set block_libs [dict create SS [list $::env(LANE_SLOW_LIB)] FF [list $::env(LANE_FAST_LIB)]]
 # repairs keep to RVT and LVT, which leaves the whole SLVT share to synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* *_SL}
 
@@ -56,30 +56,3 @@ set place_density 0.6
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set hold_margin 10
-
-# the lane's views come from its own flow, so they are read beside the platform's
-proc read_top_design {netlist sdc} {
-  global design dont_use_cells lane_lef lane_lib
-  read_lefs
-  read_lef $lane_lef
-  read_libraries
-  read_liberty $lane_lib
-  read_verilog $netlist
-  link_design $design
-  read_constraints $sdc
-  set_dont_use $dont_use_cells
-  set_layout_parasitics
-}
-
-proc restore_top {stage} {
-  global lane_lib
-  read_liberty $lane_lib
-  restore_stage $stage $::env(FLOW_SDC)
-}
-
-# The first timing update prints a note on the lanes' tied pins, which the constraint check would read
-# as a finding, so the design is timed once before the check.
-proc check_top_constraints {} {
-  report_worst_slack -max
-  check_constraints
-}
