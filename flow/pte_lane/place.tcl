@@ -9,7 +9,7 @@ restore_stage 2_pdn $::env(FLOW_SDC)
 # first placement, for the scan order
 global_placement -density $place_density
 
-stitch_scan_chains $scan_chain_count scan_in scan_out $build_dir/scan_chains.txt
+stitch_scan_chains $scan_clocks $scan_edge scan_in scan_out $build_dir/scan_chains.txt
 global_connect
 check_constraints
 

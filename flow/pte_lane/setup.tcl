@@ -47,6 +47,8 @@ set supply_pin_layer M6
 
 # scan
 set scan_chain_count 8
+set scan_clocks [list clk $scan_chain_count]
+set scan_edge south
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_enable_port scan_en
 

@@ -3,14 +3,13 @@ source $flow_dir/pte_top/setup.tcl
 foreach library {design checks reports scan} {
   source $flow_dir/lib/$library.tcl
 }
-source $flow_dir/pte_top/scan.tcl
 
 restore_stage 2_pdn $::env(FLOW_SDC)
 
 # first placement, for the scan order
 global_placement -density $place_density
 
-stitch_top_chains scan_in scan_out $build_dir/scan_chains.txt
+stitch_scan_chains $scan_clocks $scan_edge scan_in scan_out $build_dir/scan_chains.txt
 global_connect
 check_constraints
 

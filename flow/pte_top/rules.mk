@@ -37,8 +37,7 @@ $(TOP_DIR)/2_pdn.stamp: $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP
 $(TOP_DIR)/2_pdn.odb $(TOP_DIR)/2_pdn.def &: $(TOP_DIR)/2_pdn.stamp
 	$(call top_stage,2_pdn,pdn)
 
-$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/pte_top/place.tcl \
-    flow/pte_top/scan.tcl FORCE
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/pte_top/place.tcl FORCE
 	$(content_stamp)
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/3_place.stamp
 	$(call top_stage,3_place,place)

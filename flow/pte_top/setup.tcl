@@ -46,9 +46,8 @@ set tap_distance 25
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_enable_port scan_en
 set synchronizers {u_core_reset_sync.* u_axi_reset_sync.*}
-set core_clock_port clk
-set register_clock_port axi_clk
-set core_chain_count 3
+set scan_clocks {clk 3 axi_clk 1}
+set scan_edge west
 
 # placement
 set place_density 0.6
