@@ -188,3 +188,106 @@ proc check_supplies {} {
   }
   puts "supply check: every supply pin connected, every supply net one grid"
 }
+
+proc overlaps {first second} {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  return [expr {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1}]
+}
+
+proc placed_box {transform box} {
+  set rect [$box getBox]
+  $transform apply $rect
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+# the grid's vias, each as its bottom layer and that layer's box
+proc supply_vias {net} {
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      set layer [$via getBottomLayer]
+      lassign [$wire getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend vias [list [$layer getName] \
+            [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+        }
+      }
+    }
+  }
+  return $vias
+}
+
+# Every supply pin of a hardened block takes vias from the top's grid, and none of them reaches
+# into one of the block's obstructions.
+proc check_block_supplies {} {
+  set faults {}
+  set vias [dict create]
+  set counts {}
+  foreach inst [block_macros] {
+    set transform [$inst getTransform]
+    set master [$inst getMaster]
+    set obstructions [dict create]
+    foreach box [$master getObstructions] {
+      dict lappend obstructions [[$box getTechLayer] getName] [placed_box $transform $box]
+    }
+
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set name "[$inst getName]/[$mterm getName]"
+      set net [[$inst findITerm [$mterm getName]] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "$name is on no net"
+        continue
+      }
+      if {![dict exists $vias [$net getName]]} {
+        dict set vias [$net getName] [supply_vias $net]
+      }
+
+      set landed 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          set pin [placed_box $transform $box]
+          foreach via [dict get $vias [$net getName]] {
+            lassign $via via_layer via_box
+            if {$via_layer ne $layer || ![overlaps $via_box $pin]} {
+              continue
+            }
+            incr landed
+            if {[dict exists $obstructions $layer]} {
+              foreach obstruction [dict get $obstructions $layer] {
+                if {[overlaps $via_box $obstruction]} {
+                  lappend faults "a via on $name at [lrange $via_box 0 1] reaches into an obstruction on $layer"
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+      if {$landed == 0} {
+        lappend faults "$name takes no via from the grid"
+      }
+      lappend counts $landed
+    }
+  }
+
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 19] {
+      puts "block supply: $fault"
+    }
+    error "[llength $faults] faults at the hardened blocks' supply pins"
+  }
+  if {[llength $counts] > 0} {
+    puts "block supply check: [llength $counts] supply pins of [llength [block_macros]] blocks, each with\
+ [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] vias clear of the blocks' obstructions"
+  }
+}

@@ -35,6 +35,7 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 check_supplies
+check_block_supplies
 
 # The top routes no signal over a lane. The lane's abstract blocks M1 to M6, and this blocks M7 but for
 # the supply straps. It is made after the grid, which pdngen would otherwise keep out of M7 too.

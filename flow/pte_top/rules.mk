@@ -10,7 +10,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_
   LANE_FAST_LIB=$(LANE_VIEWS)/pte_lane_fast.lib \
   ECO_STAGE=$(TOP_ECO_STAGE) ECO_EDITS=$(TOP_ECO)
 
-.PHONY: floorplan-top pdn-top place-top cts-top eco-top image-top
+.PHONY: floorplan-top pdn-top place-top cts-top eco-top image-top test-block-supplies
 
 # $(call top_stage,STAGE,SCRIPT) runs one stage and shows its own summary lines
 define top_stage
@@ -19,7 +19,7 @@ define top_stage
 	@start=$$(date +%s); \
 	$(TOP_ENV) $(PNR) -exit -no_init -threads $(TOP_THREADS) flow/pte_top/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|spacing|pins|region|scan |constraint check|macro check|supply check|[0-9]_[a-z_]+:|timing at)' \
+	grep -E '^(outline|spacing|pins|region|scan |constraint check|macro check|supply check|block supply|[0-9]_[a-z_]+:|timing at)' \
 	  $(TOP_DIR)/logs/$(1).log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; fi
@@ -57,6 +57,13 @@ floorplan-top: $(TOP_DIR)/1_floorplan.odb
 pdn-top: $(TOP_DIR)/2_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
+
+# the check of the lanes' supply pins, on a damaged copy of the top's grid
+test-block-supplies: $(TOP_DIR)/2_pdn.odb
+	@mkdir -p $(TOP_DIR)/logs
+	@$(TOP_ENV) $(PNR) -exit -no_init tests/flow/block_supply_test.tcl > $(TOP_DIR)/logs/block_supply_test.log 2>&1; \
+	  status=$$?; grep -E '^(top grid|strap_blocked|lane_unsupplied|[0-9]+ passed)' $(TOP_DIR)/logs/block_supply_test.log; \
+	  test $$status -eq 0
 
 # picture of the placed top
 # The viewer leaves out cells narrower than a pixel, so the die is drawn at 0.1 um a pixel and scaled down.
