@@ -13,12 +13,21 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# The port budgets count from the mean arrival at the registers, which the constraints take from
+# the tree once it is built.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # repair with the tree's latencies
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 
 global_connect
 check_supplies
