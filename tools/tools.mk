@@ -3,6 +3,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
