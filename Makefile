@@ -70,7 +70,8 @@ early-lane: $$(LANE_PLACED_DEF)
 early-top: $(TOP_SYNTH_NETLIST)
 	signoff run signoff/pte_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/pte_top.early -j $(SIGNOFF_JOBS)
 
-signoff:
+# the layout's final files are not made by these rules yet, so the run judges whatever the build holds
+signoff: $(LANE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 	signoff run signoff/pte_lane.toml --out $(BUILD)/signoff/pte_lane -j $(SIGNOFF_JOBS)
 	signoff run signoff/pte_top.toml --out $(BUILD)/signoff/pte_top -j $(SIGNOFF_JOBS)
 
