@@ -16,21 +16,27 @@ module pte_fill_bcast
   input  logic          port_hold,
   input  logic          fill_restart,
 
-  output logic [3:0]          bc_valid,
-  output logic [3:0][1:0]     bc_kind,
-  output logic [3:0][6:0]     bc_row,
-  output logic [3:0][5:0]     bc_beat,
-  output logic [3:0][127:0]   bc_data,
-  output logic [12:0]         fill_position
+  output logic          bus_valid,
+  output logic [1:0]    bus_kind,
+  output logic [6:0]    bus_row,
+  output logic [5:0]    bus_beat,
+  output logic [127:0]  bus_data,
+  output logic [12:0]   fill_position
 );
 
   localparam logic [6:0] LAST_ROW = 7'(TILE_ROWS - 1);
   localparam logic [5:0] LAST_BEAT = 6'(TILE_BEATS - 1);
 
-  logic       fill_fire;
-  logic [6:0] row;
-  logic [5:0] beat;
-  logic       bus_load;
+  logic         fill_fire;
+  logic [6:0]   row;
+  logic [5:0]   beat;
+  logic         port_valid;
+  logic [6:0]   port_row;
+  logic [5:0]   port_beat;
+  logic [127:0] port_data;
+  logic         port_clk;
+  logic         bus_load;
+  logic         bus_clk;
 
   assign fill_fire = fill_valid && fill_ready;
   assign fill_position = {row, beat};
@@ -55,49 +61,59 @@ module pte_fill_bcast
     end
   end
 
-  // broadcast bus, port_hold closes the fill port a cycle before each sequencer beat
-  assign bus_load = fill_fire || beat_valid;
-
-  // one copy for each lane column (lanes i and i + 4), so every lane input starts close to its lane
-  for (genvar column = 0; column < 4; column++) begin : gen_column
-    logic         bus_clk;
-    logic [1:0]   kind;
-    logic [6:0]   row_copy;
-    logic [5:0]   beat_copy;
-    logic [127:0] data;
-
-    pte_clock_gate u_bus_gate (
-      .clk(clk),
-      .enable(bus_load),
-      .test_enable(scan_en),
-      .gclk(bus_clk)
-    );
-
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        bc_valid[column] <= 1'b0;
-      end else begin
-        bc_valid[column] <= bus_load;
-      end
+  // port register beside the pins
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= fill_fire;
     end
+  end
 
-    always_ff @(posedge bus_clk) begin
-      if (beat_valid) begin
-        kind <= beat_kind;
-        beat_copy <= beat_index;
-        data <= beat_data;
-      end else begin
-        kind <= BC_FILL;
-        row_copy <= row;
-        beat_copy <= beat;
-        data <= fill_data;
-      end
+  pte_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(fill_fire),
+    .test_enable(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_row <= row;
+    port_beat <= beat;
+    port_data <= fill_data;
+  end
+
+  // bus register where the port column meets the spine
+  // port_hold closes the fill port in the cycle that takes a sequencer command, and the sequencer's beats
+  // come a cycle later than its state, so a fill beat and a sequencer beat never meet here
+  assign bus_load = port_valid || beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= bus_load;
     end
+  end
 
-    assign bc_kind[column] = kind;
-    assign bc_row[column] = row_copy;
-    assign bc_beat[column] = beat_copy;
-    assign bc_data[column] = data;
+  pte_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(bus_load),
+    .test_enable(scan_en),
+    .gclk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (beat_valid) begin
+      bus_kind <= beat_kind;
+      bus_beat <= beat_index;
+      bus_data <= beat_data;
+    end else begin
+      bus_kind <= BC_FILL;
+      bus_row <= port_row;
+      bus_beat <= port_beat;
+      bus_data <= port_data;
+    end
   end
 
 endmodule

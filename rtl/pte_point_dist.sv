@@ -14,7 +14,7 @@ module pte_point_dist
   input  logic                      clear_points,
 
   output logic [LANES-1:0]          pt_valid,
-  output logic [3:0][63:0]          pt_data,
+  output logic [63:0]               pt_data,
   output logic [LANES-1:0][9:0]     point_count,
   output logic                      point_overflow
 );
@@ -26,6 +26,7 @@ module pte_point_dist
   logic        taken_clk;
   logic        lane_full;
   logic        point_write;
+  logic        cross_clk;
 
   assign point_fire = point_valid && point_ready;
 
@@ -58,13 +59,9 @@ module pte_point_dist
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      pt_valid <= '0;
       point_count <= '0;
       point_overflow <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        pt_valid[lane] <= point_write && taken_lane == 3'(lane);
-      end
       if (clear_points) begin
         point_count <= '0;
         point_overflow <= 1'b0;
@@ -81,23 +78,26 @@ module pte_point_dist
     end
   end
 
-  // point word, one copy for each lane column
-  for (genvar column = 0; column < 4; column++) begin : gen_column
-    logic        data_clk;
-    logic [63:0] data;
-
-    pte_clock_gate u_data_gate (
-      .clk(clk),
-      .enable(point_write),
-      .test_enable(scan_en),
-      .gclk(data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      data <= taken_data;
+  // crossing register where the port column meets the spine, one write strobe for each lane
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pt_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pt_valid[lane] <= point_write && taken_lane == 3'(lane);
+      end
     end
+  end
 
-    assign pt_data[column] = data;
+  pte_clock_gate u_cross_gate (
+    .clk(clk),
+    .enable(point_write),
+    .test_enable(scan_en),
+    .gclk(cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    pt_data <= taken_data;
   end
 
 endmodule

@@ -5,75 +5,85 @@ module pte_reduce
   input  logic                              core_rst_n,
   input  logic                              scan_en,
 
-  input  logic                              dr_valid,
-  input  logic [LANES-1:0][SUM_WIDTH-1:0]   dr_data,
+  input  logic [3:0]                        out_valid,
+  input  logic [LANES-1:0][SUM_WIDTH-1:0]   word,
 
   output logic                              sum_valid,
   output logic signed [RESULT_WIDTH-1:0]    sum
 );
 
-  logic lane_valid;
-  logic level1_valid;
-  logic level2_valid;
-  logic level1_clk;
-  logic level2_clk;
-  logic level3_clk;
+  logic [3:0]                  word_valid;
+  logic                        column_valid;
+  logic signed [SUM_WIDTH:0]   column_word [4];
+  logic signed [SUM_WIDTH:0]   centre_word [4];
+  logic                        centre_valid;
+  logic                        centre_clk;
+  logic                        total_clk;
 
-  logic signed [SUM_WIDTH:0]   level1 [4];
-  logic signed [SUM_WIDTH+1:0] level2 [2];
+  // level 1 in each lane column, lane i with the facing lane i + 4
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic                      column_clk;
+    logic signed [SUM_WIDTH:0] column_sum;
 
-  // word valid at the lane outputs, a cycle after dr_valid
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        word_valid[column] <= 1'b0;
+      end else begin
+        word_valid[column] <= out_valid[column];
+      end
+    end
+
+    pte_clock_gate u_column_gate (
+      .clk(clk),
+      .enable(word_valid[column]),
+      .test_enable(scan_en),
+      .gclk(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_sum <= signed'(word[column]) + signed'(word[column + 4]);
+    end
+
+    assign column_word[column] = column_sum;
+  end
+
+  // every column reads in the same cycle, so column 1's valid stands for all four
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      lane_valid <= 1'b0;
-      level1_valid <= 1'b0;
-      level2_valid <= 1'b0;
+      column_valid <= 1'b0;
+      centre_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      lane_valid <= dr_valid;
-      level1_valid <= lane_valid;
-      level2_valid <= level1_valid;
-      sum_valid <= level2_valid;
+      column_valid <= word_valid[1];
+      centre_valid <= column_valid;
+      sum_valid <= centre_valid;
     end
   end
 
-  // level 1, lane i with the facing lane i + 4
-  pte_clock_gate u_level1_gate (
+  // the column sums cross the spine to the centre as plain registers, so no adder stands on a long wire
+  pte_clock_gate u_centre_gate (
     .clk(clk),
-    .enable(lane_valid),
+    .enable(column_valid),
     .test_enable(scan_en),
-    .gclk(level1_clk)
+    .gclk(centre_clk)
   );
 
-  always_ff @(posedge level1_clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      level1[pair] <= signed'(dr_data[pair]) + signed'(dr_data[pair + 4]);
+  always_ff @(posedge centre_clk) begin
+    for (int column = 0; column < 4; column++) begin
+      centre_word[column] <= column_word[column];
     end
   end
 
-  // level 2, west and east halves
-  pte_clock_gate u_level2_gate (
+  // levels 2 and 3 at the centre in one cycle, the west and east pairs and their total
+  pte_clock_gate u_total_gate (
     .clk(clk),
-    .enable(level1_valid),
+    .enable(centre_valid),
     .test_enable(scan_en),
-    .gclk(level2_clk)
+    .gclk(total_clk)
   );
 
-  always_ff @(posedge level2_clk) begin
-    level2[0] <= level1[0] + level1[1];
-    level2[1] <= level1[2] + level1[3];
-  end
-
-  // level 3 at the centre
-  pte_clock_gate u_level3_gate (
-    .clk(clk),
-    .enable(level2_valid),
-    .test_enable(scan_en),
-    .gclk(level3_clk)
-  );
-
-  always_ff @(posedge level3_clk) begin
-    sum <= level2[0] + level2[1];
+  always_ff @(posedge total_clk) begin
+    sum <= (centre_word[0] + centre_word[1]) + (centre_word[2] + centre_word[3]);
   end
 
 endmodule

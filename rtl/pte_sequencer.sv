@@ -20,8 +20,8 @@ module pte_sequencer
   output logic                              fill_restart,
 
   input  logic [LANES-1:0]                  lane_done,
-  output logic [3:0]                        dr_valid,
-  output logic [3:0][4:0]                   dr_index,
+  output logic                              dr_valid,
+  output logic [4:0]                        dr_index,
   input  logic                              credit_return,
 
   output logic                              busy,
@@ -30,9 +30,11 @@ module pte_sequencer
   output logic [15:0]                       iterations
 );
 
-  // cycles after the start beat before done is trusted, the lane gets four cycles to lower it
-  localparam logic [2:0] DONE_GUARD = 3'd5;
-  localparam logic [3:0] CREDITS = 4'd8;
+  // cycles after the launch before done is trusted, because the start beat takes three cycles to reach
+  // the lanes and a lane then takes up to four to lower done
+  localparam logic [2:0] DONE_GUARD = 3'd7;
+  // a credit comes back 14 cycles after its word was read, so 14 keep the drain at one word a cycle
+  localparam logic [3:0] CREDITS = 4'd14;
   localparam logic [4:0] LAST_WORD = 5'(RESULT_WORDS - 1);
 
   typedef enum logic [2:0] {
@@ -49,6 +51,8 @@ module pte_sequencer
   state_t      state_next;
   logic [2:0]  step;
   logic [3:0]  credit;
+  logic [3:0]  credit_next;
+  logic        credit_returned;
   logic        clear_copy;
   logic        restart_copy;
   logic        axi_reset_held;
@@ -61,10 +65,16 @@ module pte_sequencer
   logic        issue;
   logic        last_issue;
   logic        pending_next;
+  logic        running_next;
   logic [LANES-1:0] done_seen;
   logic [4:0]  drain_index;
   logic [4:0]  drain_index_next;
-  logic        iteration_done;
+  logic [2:0]  drain_tail;
+  logic        beat_next;
+  logic [1:0]  beat_kind_next;
+  logic [5:0]  beat_index_next;
+  logic [127:0] beat_data_next;
+  logic        beat_clk;
 
   logic [POSE_FIELDS-2:0][15:0] queued_pose;
   logic [3:0]                   queued_j_shift;
@@ -115,7 +125,7 @@ module pte_sequencer
           take = 1'b1;
         end
       end
-      // a point taken in the last open cycle reaches its lane now, ahead of the clear beat
+      // a point taken in the last open cycle is counted and reaches its lane ahead of the clear
       FLUSH: begin
         state_next = CLEAR;
       end
@@ -149,18 +159,19 @@ module pte_sequencer
   end
 
   assign pending_next = start_waiting && !take;
-  assign port_hold = state_next != IDLE || pending_next;
+
+  // the fill and point ports also wait for every credit to return, so they never open while words of the
+  // last drain are still on their way out
+  assign port_hold = state_next != IDLE || pending_next || credit_next != CREDITS;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
       step <= 3'd0;
       pending <= 1'b0;
-      busy <= 1'b0;
     end else begin
       state <= state_next;
       pending <= pending_next;
-      busy <= state_next == POSE || state_next == LAUNCH || state_next == WAIT || state_next == DRAIN;
       if (take) begin
         step <= 3'd0;
       end else if (state == POSE) begin
@@ -173,33 +184,56 @@ module pte_sequencer
     end
   end
 
-  // broadcast beats
-  assign beat_valid = state == CLEAR || state == POSE || state == LAUNCH;
-  assign clear_points = state == CLEAR;
+  // broadcast beats, registered a cycle behind the state so that a fill beat taken in the cycle of the
+  // take reaches the bus register first
+  assign beat_next = state == CLEAR || state == POSE || state == LAUNCH;
 
   always_comb begin
-    beat_kind = BC_START;
-    beat_index = 6'd0;
-    beat_data = '0;
+    beat_kind_next = BC_START;
+    beat_index_next = 6'd0;
+    beat_data_next = '0;
     if (state == CLEAR) begin
-      beat_kind = BC_CLEAR;
+      beat_kind_next = BC_CLEAR;
     end
     if (state == POSE) begin
-      beat_kind = BC_POSE;
-      beat_index = {4'd0, step[1:0]};
+      beat_kind_next = BC_POSE;
+      beat_index_next = {4'd0, step[1:0]};
       if (step[1:0] == 2'd0) begin
-        beat_data = queued_pose[7:0];
+        beat_data_next = queued_pose[7:0];
       end
       if (step[1:0] == 2'd1) begin
-        beat_data = queued_pose[15:8];
+        beat_data_next = queued_pose[15:8];
       end
       if (step[1:0] == 2'd2) begin
-        beat_data = {92'd0, queued_j_shift, queued_pose[17:16]};
+        beat_data_next = {92'd0, queued_j_shift, queued_pose[17:16]};
       end
     end
   end
 
-  // lane done, captured beside each lane
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+      clear_points <= 1'b0;
+    end else begin
+      beat_valid <= beat_next;
+      clear_points <= state_next == CLEAR;
+    end
+  end
+
+  pte_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_next),
+    .test_enable(scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_kind <= beat_kind_next;
+    beat_index <= beat_index_next;
+    beat_data <= beat_data_next;
+  end
+
+  // lane done
   always_ff @(posedge clk) begin
     done_seen <= lane_done;
   end
@@ -214,43 +248,39 @@ module pte_sequencer
     end
   end
 
+  assign credit_next = credit - 4'(issue) + 4'(credit_returned);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      credit_returned <= 1'b0;
       credit <= CREDITS;
       drain_index <= 5'd0;
-      iteration_done <= 1'b0;
-      iterations <= 16'd0;
+      dr_valid <= 1'b0;
     end else begin
-      if (credit_return) begin
-        credit <= credit - 4'(issue) + 4'd1;
-      end else begin
-        credit <= credit - 4'(issue);
-      end
+      credit_returned <= credit_return;
+      credit <= credit_next;
       drain_index <= drain_index_next;
-      iteration_done <= last_issue;
-      iterations <= iterations + 16'(iteration_done);
+      dr_valid <= issue;
     end
   end
 
-  // drain read, one copy for each lane column
-  for (genvar column = 0; column < 4; column++) begin : gen_column
-    logic       read_valid;
-    logic [4:0] read_index;
+  always_ff @(posedge clk) begin
+    dr_index <= drain_index_next;
+  end
 
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        read_valid <= 1'b0;
-      end else begin
-        read_valid <= issue;
-      end
+  // the lanes' output registers take the 29th word four cycles after the drain issues it, and BUSY holds until then
+  assign running_next = state_next == POSE || state_next == LAUNCH || state_next == WAIT || state_next == DRAIN;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      drain_tail <= 3'd0;
+      iterations <= 16'd0;
+    end else begin
+      busy <= running_next || last_issue || drain_tail[1:0] != 2'd0;
+      drain_tail <= {drain_tail[1:0], last_issue};
+      iterations <= iterations + 16'(drain_tail[2]);
     end
-
-    always_ff @(posedge clk) begin
-      read_index <= drain_index_next;
-    end
-
-    assign dr_valid[column] = read_valid;
-    assign dr_index[column] = read_index;
   end
 
 endmodule

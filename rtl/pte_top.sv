@@ -41,7 +41,6 @@ module pte_top
   logic                           core_sync_n;
   logic                           core_reset_n;
   logic                           core_reset_last_n;
-  logic [3:0]                     lane_reset_n;
   logic                           axi_sync_n;
   logic                           axi_reset_n;
   logic                           axi_reset_last_n;
@@ -66,17 +65,33 @@ module pte_top
   logic [LANES-1:0][9:0]          point_count;
   logic                           point_overflow;
 
-  logic [3:0]                     bc_valid;
-  logic [3:0][1:0]                bc_kind;
-  logic [3:0][6:0]                bc_row;
-  logic [3:0][5:0]                bc_beat;
-  logic [3:0][127:0]              bc_data;
+  logic                           bus_valid;
+  logic [1:0]                     bus_kind;
+  logic [6:0]                     bus_row;
+  logic [5:0]                     bus_beat;
+  logic [127:0]                   bus_data;
+  logic [LANES-1:0]               point_valid_cross;
+  logic [63:0]                    point_data_cross;
+  logic                           read_valid;
+  logic [4:0]                     read_index;
+  logic [3:0]                     column_reset;
+  logic [3:0]                     column_read_valid;
+  logic [3:0][4:0]                column_read_index;
+
+  logic [LANES-1:0]               lane_rst_n;
+  logic [LANES-1:0]               bc_valid;
+  logic [LANES-1:0][1:0]          bc_kind;
+  logic [LANES-1:0][6:0]          bc_row;
+  logic [LANES-1:0][5:0]          bc_beat;
+  logic [LANES-1:0][127:0]        bc_data;
   logic [LANES-1:0]               pt_valid;
-  logic [3:0][63:0]               pt_data;
+  logic [LANES-1:0][63:0]         pt_data;
+  logic [LANES-1:0]               dr_valid;
+  logic [LANES-1:0][4:0]          dr_index;
   logic [LANES-1:0]               lane_done;
-  logic [3:0]                     dr_valid;
-  logic [3:0][4:0]                dr_index;
   logic [LANES-1:0][SUM_WIDTH-1:0] dr_data;
+  logic [LANES-1:0]               out_valid;
+  logic [LANES-1:0][SUM_WIDTH-1:0] lane_word;
   logic                           sum_valid;
   logic signed [RESULT_WIDTH-1:0] sum;
   logic                           credit_return;
@@ -105,13 +120,6 @@ module pte_top
   always_ff @(posedge axi_clk) begin
     axi_reset_last_n <= axi_reset_n;
     axi_reset_n <= axi_sync_n && (axi_reset_n || !axi_reset_last_n);
-  end
-
-  // a copy of the core reset for each lane column, so the lanes leave reset with the sequencer
-  for (genvar column = 0; column < 4; column++) begin : gen_lane_reset
-    always_ff @(posedge clk) begin
-      lane_reset_n[column] <= core_sync_n && (core_reset_n || !core_reset_last_n);
-    end
   end
 
   // register slave
@@ -168,8 +176,8 @@ module pte_top
     .clear_points(clear_points),
     .fill_restart(fill_restart),
     .lane_done(lane_done),
-    .dr_valid(dr_valid),
-    .dr_index(dr_index),
+    .dr_valid(read_valid),
+    .dr_index(read_index),
     .credit_return(credit_return),
     .busy(core_busy),
     .pending(core_pending),
@@ -191,11 +199,11 @@ module pte_top
     .beat_data(beat_data),
     .port_hold(port_hold),
     .fill_restart(fill_restart),
-    .bc_valid(bc_valid),
-    .bc_kind(bc_kind),
-    .bc_row(bc_row),
-    .bc_beat(bc_beat),
-    .bc_data(bc_data),
+    .bus_valid(bus_valid),
+    .bus_kind(bus_kind),
+    .bus_row(bus_row),
+    .bus_beat(bus_beat),
+    .bus_data(bus_data),
     .fill_position(fill_position)
   );
 
@@ -210,16 +218,133 @@ module pte_top
     .point_data(point_data),
     .port_hold(port_hold),
     .clear_points(clear_points),
-    .pt_valid(pt_valid),
-    .pt_data(pt_data),
+    .pt_valid(point_valid_cross),
+    .pt_data(point_data_cross),
     .point_count(point_count),
     .point_overflow(point_overflow)
   );
 
+  // column stage in the spine, for the drain reads and the lane reset that come from the west end
+  // the lanes leave reset two cycles after the rest of the clk domain, which is still two cycles before
+  // the first fill or point beat can reach them
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    logic       column_reset_n;
+    logic       column_dr_valid;
+    logic [4:0] column_dr_index;
+
+    always_ff @(posedge clk) begin
+      column_reset_n <= core_reset_n;
+      column_dr_index <= read_index;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!column_reset_n) begin
+        column_dr_valid <= 1'b0;
+      end else begin
+        column_dr_valid <= read_valid;
+      end
+    end
+
+    assign column_reset[column] = column_reset_n;
+    assign column_read_valid[column] = column_dr_valid;
+    assign column_read_index[column] = column_dr_index;
+  end
+
+  // lane banks, each beside its own lane's pins, so that no register drives two lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    localparam int COLUMN = lane % 4;
+    logic         lane_reset_n;
+    logic         lane_bc_valid;
+    logic [1:0]   lane_bc_kind;
+    logic [6:0]   lane_bc_row;
+    logic [5:0]   lane_bc_beat;
+    logic [127:0] lane_bc_data;
+    logic         lane_pt_valid;
+    logic [63:0]  lane_pt_data;
+    logic         lane_dr_valid;
+    logic [4:0]   lane_dr_index;
+    logic         lane_out_valid;
+    logic [47:0]  lane_dr_data;
+    logic         bc_clk;
+    logic         pt_clk;
+    logic         dr_clk;
+
+    always_ff @(posedge clk) begin
+      lane_reset_n <= column_reset[COLUMN];
+      lane_dr_index <= column_read_index[COLUMN];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!column_reset[COLUMN]) begin
+        lane_bc_valid <= 1'b0;
+        lane_pt_valid <= 1'b0;
+        lane_dr_valid <= 1'b0;
+        lane_out_valid <= 1'b0;
+      end else begin
+        lane_bc_valid <= bus_valid;
+        lane_pt_valid <= point_valid_cross[lane];
+        lane_dr_valid <= column_read_valid[COLUMN];
+        lane_out_valid <= lane_dr_valid;
+      end
+    end
+
+    // broadcast beat
+    pte_clock_gate u_bc_gate (
+      .clk(clk),
+      .enable(bus_valid),
+      .test_enable(scan_en),
+      .gclk(bc_clk)
+    );
+
+    always_ff @(posedge bc_clk) begin
+      lane_bc_kind <= bus_kind;
+      lane_bc_row <= bus_row;
+      lane_bc_beat <= bus_beat;
+      lane_bc_data <= bus_data;
+    end
+
+    // point word
+    pte_clock_gate u_pt_gate (
+      .clk(clk),
+      .enable(point_valid_cross[lane]),
+      .test_enable(scan_en),
+      .gclk(pt_clk)
+    );
+
+    always_ff @(posedge pt_clk) begin
+      lane_pt_data <= point_data_cross;
+    end
+
+    // drain word, taken from the lane's output register a cycle after the read
+    pte_clock_gate u_dr_gate (
+      .clk(clk),
+      .enable(lane_out_valid),
+      .test_enable(scan_en),
+      .gclk(dr_clk)
+    );
+
+    always_ff @(posedge dr_clk) begin
+      lane_dr_data <= dr_data[lane];
+    end
+
+    assign lane_rst_n[lane] = lane_reset_n;
+    assign bc_valid[lane] = lane_bc_valid;
+    assign bc_kind[lane] = lane_bc_kind;
+    assign bc_row[lane] = lane_bc_row;
+    assign bc_beat[lane] = lane_bc_beat;
+    assign bc_data[lane] = lane_bc_data;
+    assign pt_valid[lane] = lane_pt_valid;
+    assign pt_data[lane] = lane_pt_data;
+    assign dr_valid[lane] = lane_dr_valid;
+    assign dr_index[lane] = lane_dr_index;
+    assign out_valid[lane] = lane_out_valid;
+    assign lane_word[lane] = lane_dr_data;
+  end
+
   // lanes
   pte_lane u_lane0 (
     .clk(clk),
-    .rst_n(lane_reset_n[0]),
+    .rst_n(lane_rst_n[0]),
     .lane_id(3'd0),
     .bc_valid(bc_valid[0]),
     .bc_kind(bc_kind[0]),
@@ -240,7 +365,7 @@ module pte_top
 
   pte_lane u_lane1 (
     .clk(clk),
-    .rst_n(lane_reset_n[1]),
+    .rst_n(lane_rst_n[1]),
     .lane_id(3'd1),
     .bc_valid(bc_valid[1]),
     .bc_kind(bc_kind[1]),
@@ -261,7 +386,7 @@ module pte_top
 
   pte_lane u_lane2 (
     .clk(clk),
-    .rst_n(lane_reset_n[2]),
+    .rst_n(lane_rst_n[2]),
     .lane_id(3'd2),
     .bc_valid(bc_valid[2]),
     .bc_kind(bc_kind[2]),
@@ -282,7 +407,7 @@ module pte_top
 
   pte_lane u_lane3 (
     .clk(clk),
-    .rst_n(lane_reset_n[3]),
+    .rst_n(lane_rst_n[3]),
     .lane_id(3'd3),
     .bc_valid(bc_valid[3]),
     .bc_kind(bc_kind[3]),
@@ -303,18 +428,18 @@ module pte_top
 
   pte_lane u_lane4 (
     .clk(clk),
-    .rst_n(lane_reset_n[0]),
+    .rst_n(lane_rst_n[4]),
     .lane_id(3'd4),
-    .bc_valid(bc_valid[0]),
-    .bc_kind(bc_kind[0]),
-    .bc_row(bc_row[0]),
-    .bc_beat(bc_beat[0]),
-    .bc_data(bc_data[0]),
+    .bc_valid(bc_valid[4]),
+    .bc_kind(bc_kind[4]),
+    .bc_row(bc_row[4]),
+    .bc_beat(bc_beat[4]),
+    .bc_data(bc_data[4]),
     .pt_valid(pt_valid[4]),
-    .pt_data(pt_data[0]),
+    .pt_data(pt_data[4]),
     .done(lane_done[4]),
-    .dr_valid(dr_valid[0]),
-    .dr_index(dr_index[0]),
+    .dr_valid(dr_valid[4]),
+    .dr_index(dr_index[4]),
     .dr_data(dr_data[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -324,18 +449,18 @@ module pte_top
 
   pte_lane u_lane5 (
     .clk(clk),
-    .rst_n(lane_reset_n[1]),
+    .rst_n(lane_rst_n[5]),
     .lane_id(3'd5),
-    .bc_valid(bc_valid[1]),
-    .bc_kind(bc_kind[1]),
-    .bc_row(bc_row[1]),
-    .bc_beat(bc_beat[1]),
-    .bc_data(bc_data[1]),
+    .bc_valid(bc_valid[5]),
+    .bc_kind(bc_kind[5]),
+    .bc_row(bc_row[5]),
+    .bc_beat(bc_beat[5]),
+    .bc_data(bc_data[5]),
     .pt_valid(pt_valid[5]),
-    .pt_data(pt_data[1]),
+    .pt_data(pt_data[5]),
     .done(lane_done[5]),
-    .dr_valid(dr_valid[1]),
-    .dr_index(dr_index[1]),
+    .dr_valid(dr_valid[5]),
+    .dr_index(dr_index[5]),
     .dr_data(dr_data[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -345,18 +470,18 @@ module pte_top
 
   pte_lane u_lane6 (
     .clk(clk),
-    .rst_n(lane_reset_n[2]),
+    .rst_n(lane_rst_n[6]),
     .lane_id(3'd6),
-    .bc_valid(bc_valid[2]),
-    .bc_kind(bc_kind[2]),
-    .bc_row(bc_row[2]),
-    .bc_beat(bc_beat[2]),
-    .bc_data(bc_data[2]),
+    .bc_valid(bc_valid[6]),
+    .bc_kind(bc_kind[6]),
+    .bc_row(bc_row[6]),
+    .bc_beat(bc_beat[6]),
+    .bc_data(bc_data[6]),
     .pt_valid(pt_valid[6]),
-    .pt_data(pt_data[2]),
+    .pt_data(pt_data[6]),
     .done(lane_done[6]),
-    .dr_valid(dr_valid[2]),
-    .dr_index(dr_index[2]),
+    .dr_valid(dr_valid[6]),
+    .dr_index(dr_index[6]),
     .dr_data(dr_data[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -366,18 +491,18 @@ module pte_top
 
   pte_lane u_lane7 (
     .clk(clk),
-    .rst_n(lane_reset_n[3]),
+    .rst_n(lane_rst_n[7]),
     .lane_id(3'd7),
-    .bc_valid(bc_valid[3]),
-    .bc_kind(bc_kind[3]),
-    .bc_row(bc_row[3]),
-    .bc_beat(bc_beat[3]),
-    .bc_data(bc_data[3]),
+    .bc_valid(bc_valid[7]),
+    .bc_kind(bc_kind[7]),
+    .bc_row(bc_row[7]),
+    .bc_beat(bc_beat[7]),
+    .bc_data(bc_data[7]),
     .pt_valid(pt_valid[7]),
-    .pt_data(pt_data[3]),
+    .pt_data(pt_data[7]),
     .done(lane_done[7]),
-    .dr_valid(dr_valid[3]),
-    .dr_index(dr_index[3]),
+    .dr_valid(dr_valid[7]),
+    .dr_index(dr_index[7]),
     .dr_data(dr_data[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -390,8 +515,8 @@ module pte_top
     .clk(clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
-    .dr_valid(dr_valid[0]),
-    .dr_data(dr_data),
+    .out_valid(out_valid[3:0]),
+    .word(lane_word),
     .sum_valid(sum_valid),
     .sum(sum)
   );

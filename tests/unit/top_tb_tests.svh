@@ -517,20 +517,39 @@ task automatic test_points();
 endtask
 
 // result_ready held low and toggling, the drain latency and the credit bound
+localparam int CREDITS = 14;
+
 int  dr_issued = 0;
 int  credit_waits = 0;
 int  in_flight_max = 0;
 longint first_issue = -1;
+longint first_output = -1;
 longint first_valid = -1;
+longint drain_first = -1;
+longint drain_span = -1;
+longint busy_fall = -1;
+longint last_word_cycle = -1;
+bit     port_check = 1'b0;
+logic   busy_last = 1'b0;
+int     port_words = 0;
 always @(posedge clk) begin
   if (dut.u_sequencer.state == dut.u_sequencer.WAIT && dut.u_sequencer.step == 3'd0 && &dut.u_sequencer.done_seen && dut.u_sequencer.credit == 4'd0) begin
     credit_waits++;
   end
   if (dut.dr_valid[0]) begin
+    if (dr_issued % RESULT_WORDS == 0) begin
+      drain_first = cycle;
+    end
+    if (dr_issued % RESULT_WORDS == RESULT_WORDS - 1) begin
+      drain_span = cycle - drain_first;
+    end
     dr_issued++;
     if (first_issue < 0) begin
       first_issue = cycle;
     end
+  end
+  if (dut.out_valid[0] && first_output < 0) begin
+    first_output = cycle;
   end
   if (result_valid && first_valid < 0) begin
     first_valid = cycle;
@@ -538,28 +557,81 @@ always @(posedge clk) begin
   if (dr_issued - words_seen > in_flight_max) begin
     in_flight_max = dr_issued - words_seen;
   end
+  if (busy_last && !dut.core_busy) begin
+    busy_fall = cycle;
+  end
+  busy_last = dut.core_busy;
+  if (result_valid && port_words % RESULT_WORDS == RESULT_WORDS - 1 && last_word_cycle < 0) begin
+    last_word_cycle = cycle;
+  end
+  if (result_valid && result_ready) begin
+    port_words++;
+  end
+end
+
+// the ports never open while words that the lanes gave up are still on their way out
+always @(negedge clk) begin
+  if (port_check && (fill_ready || point_ready) && dr_issued != words_seen) begin
+    fail($sformatf("fill or point port open with %0d words still to leave the result port", dr_issued - words_seen));
+  end
 end
 
 task automatic test_drain();
+  logic [31:0] status;
+
   for (int lane = 0; lane < LANES; lane++) begin
     send_points(lane, lane + 2);
   end
   wait_streams();
+  port_check = 1'b1;
 
-  // held low
+  // held low, the drain stops when the credits are spent
   write_pose();
   ready_mode = 1;
   start(OKAY);
   repeat (400) @(posedge clk);
-  if (dr_issued != 8) begin
+  if (dr_issued != CREDITS) begin
     fail($sformatf("%0d words read from the lanes with result_ready held low", dr_issued));
   end
   read_expect(A_STATUS, 32'h1, 32'h3);
   ready_mode = 0;
   wait_results();
-  $display("drain latency %0d cycles from dr_valid to result_valid", first_valid - first_issue);
-  if (first_valid - first_issue != 6) begin
-    fail("drain latency is not 6 cycles");
+  $display("drain latency %0d cycles from dr_valid to result_valid, %0d from the lane output register", first_valid - first_issue, first_valid - first_output);
+  if (first_valid - first_issue != 7 || first_valid - first_output != 6) begin
+    fail("drain latency is not 7 cycles from dr_valid");
+  end
+
+  // held high from the start, one word a cycle and BUSY six cycles ahead of the last word
+  busy_fall = -1;
+  last_word_cycle = -1;
+  write_pose();
+  start(OKAY);
+  wait_results();
+  $display("29 words read in %0d cycles, BUSY fell %0d cycles before the last word", drain_span + 1, last_word_cycle - busy_fall);
+  if (drain_span != RESULT_WORDS - 1) begin
+    fail("the drain did not read one word a cycle with result_ready high");
+  end
+  if (last_word_cycle - busy_fall != 6) begin
+    fail("BUSY did not fall six cycles before the last word reached result_data");
+  end
+
+  // held low once the 29th word is read, BUSY falls while the ports stay closed
+  write_pose();
+  start(OKAY);
+  while (dr_issued % RESULT_WORDS != 0 || dr_issued == words_seen) begin
+    @(posedge clk);
+  end
+  #0.05;
+  ready_mode = 1;
+  read_status(status);
+  if (status[1:0] != 2'b00 || fill_ready || point_ready || dr_issued == words_seen) begin
+    fail($sformatf("STATUS %08h, fill_ready %0b, point_ready %0b with %0d words held at the port", status, fill_ready, point_ready, dr_issued - words_seen));
+  end
+  repeat (200) @(posedge clk);
+  ready_mode = 0;
+  wait_results();
+  if (!fill_ready || !point_ready) begin
+    fail("fill or point port still closed after the last word left");
   end
 
   // the next iteration reaches its drain with no credit left
@@ -567,7 +639,7 @@ task automatic test_drain();
   start(OKAY);
   start(OKAY);
   fork
-    stall_after(words_seen + 21, 300);
+    stall_after(words_seen + RESULT_WORDS - CREDITS, 300);
   join_none
   wait_results();
   if (credit_waits == 0) begin
@@ -583,7 +655,8 @@ task automatic test_drain();
     wait_results();
   end
   ready_mode = 0;
-  if (in_flight_max > 8) begin
+  port_check = 1'b0;
+  if (in_flight_max > CREDITS) begin
     fail($sformatf("%0d words in flight", in_flight_max));
   end
   $display("at most %0d words between the lanes and the result port", in_flight_max);
