@@ -19,37 +19,23 @@ module pte_accumulate
 );
 
   // the jacobian arrives as a stream, j0 to j5 in cycles 0 to 5 of the point,
-  // and each multiplier takes one product a cycle while the sums rotate past
+  // and each multiplier takes one product a cycle while its sums rotate past
   // its adder, so that no product waits in a register of its own
-  //   cycles 0 to 5    ja * sw
-  //   cycles 0 to 6    gradient and energy products, sums in 3 to 9
-  //   cycles 5 to 11   hessian products, sums in 8 to 14
-  localparam int RETIRE = 14;
+  localparam int TERMS = 6;
+  localparam int HESSIAN_WORDS = 21;
+  localparam int GRADIENT_WORDS = TERMS + 1;
 
-  logic                take;
-  logic [RETIRE-1:0]   stage;
-  logic [10:0]         track;
-
-  assign take = in_valid && point_ok;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage <= '0;
-      track <= '0;
-    end else begin
-      stage <= {stage[RETIRE-2:0], in_valid};
-      track <= {track[9:0], take};
-    end
-  end
-
-  assign retire = stage[RETIRE-1];
+  // cycles from a term's arrival until it is readable
+  localparam int WEIGHT_READY = 3;
+  localparam int JAC_READY = 1;
+  localparam int PRODUCT_LATENCY = 3;
 
   // upper triangle in row order
   function automatic int pair_a(input int word);
     int index;
     index = 0;
-    for (int a = 0; a < 6; a++) begin
-      for (int b = a; b < 6; b++) begin
+    for (int a = 0; a < TERMS; a++) begin
+      for (int b = a; b < TERMS; b++) begin
         if (index == word) begin
           return a;
         end
@@ -62,8 +48,8 @@ module pte_accumulate
   function automatic int pair_b(input int word);
     int index;
     index = 0;
-    for (int a = 0; a < 6; a++) begin
-      for (int b = a; b < 6; b++) begin
+    for (int a = 0; a < TERMS; a++) begin
+      for (int b = a; b < TERMS; b++) begin
         if (index == word) begin
           return b;
         end
@@ -73,14 +59,84 @@ module pte_accumulate
     return 0;
   endfunction
 
+  // hessian word w is step w / HESSIAN_UNITS of multiplier w % HESSIAN_UNITS
+  localparam int HESSIAN_UNITS = (HESSIAN_WORDS + POINT_INTERVAL - 1) / POINT_INTERVAL;
+  localparam int HESSIAN_STEPS = (HESSIAN_WORDS + HESSIAN_UNITS - 1) / HESSIAN_UNITS;
+
+  function automatic int hessian_start();
+    int start;
+    int ready;
+    start = 1;
+    for (int w = 0; w < HESSIAN_WORDS; w++) begin
+      ready = pair_a(w) + WEIGHT_READY;
+      if (pair_b(w) + JAC_READY > ready) begin
+        ready = pair_b(w) + JAC_READY;
+      end
+      if (ready - w / HESSIAN_UNITS > start) begin
+        start = ready - w / HESSIAN_UNITS;
+      end
+    end
+    return start;
+  endfunction
+
+  localparam int HESSIAN_START = hessian_start();
+
+  // the next point overwrites weighted[a] and its held term b one interval
+  // after they became readable, and every product must be taken before that
+  function automatic bit hessian_fits();
+    int step;
+    for (int w = 0; w < HESSIAN_WORDS; w++) begin
+      step = HESSIAN_START + w / HESSIAN_UNITS;
+      if (step >= pair_a(w) + WEIGHT_READY + POINT_INTERVAL || step >= pair_b(w) + JAC_READY + POINT_INTERVAL) begin
+        return 1'b0;
+      end
+    end
+    return HESSIAN_STEPS <= POINT_INTERVAL;
+  endfunction
+
+  // gradient products take j0 to j5 as they arrive and the energy product
+  // follows on the same multiplier, or on one of its own below 7 cycles
+  localparam bit ENERGY_APART = POINT_INTERVAL < GRADIENT_WORDS;
+  localparam int GRADIENT_STEPS = ENERGY_APART ? TERMS : GRADIENT_WORDS;
+
+  // last sum write and clearing sweep
+  localparam int HESSIAN_LAST = HESSIAN_START + HESSIAN_STEPS - 1 + PRODUCT_LATENCY;
+  localparam int GRADIENT_LAST = GRADIENT_STEPS - 1 + PRODUCT_LATENCY;
+  localparam int RETIRE = HESSIAN_LAST > GRADIENT_LAST ? HESSIAN_LAST : GRADIENT_LAST;
+  localparam int CHAIN = HESSIAN_STEPS > GRADIENT_STEPS ? HESSIAN_STEPS : GRADIENT_STEPS;
+  localparam int TRACK = HESSIAN_START + HESSIAN_STEPS - 1;
+
+  // schedule check, res and pr hold for one interval only
+  if (!hessian_fits() || GRADIENT_STEPS > POINT_INTERVAL || TERMS > POINT_INTERVAL) begin : g_interval_check
+    $error("pte_accumulate: the product schedule does not fit POINT_INTERVAL %0d", POINT_INTERVAL);
+  end
+
+  logic                take;
+  logic [RETIRE-1:0]   stage;
+  logic [TRACK-1:0]    track;
+
+  assign take = in_valid && point_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+      track <= '0;
+    end else begin
+      stage <= {stage[RETIRE-2:0], in_valid};
+      track <= {track[TRACK-2:0], take};
+    end
+  end
+
+  assign retire = stage[RETIRE-1];
+
   // ja * sw
-  logic [5:0]       jac_phase;
+  logic [TERMS-1:0] jac_phase;
   logic [0:0][15:0] weight_a;
   logic [0:0][13:0] weight_b;
   logic [0:0][29:0] weight_p;
   logic             weight_valid;
 
-  assign jac_phase = {track[4:0], take};
+  assign jac_phase = {track[TERMS-2:0], take};
   assign weight_a[0] = jac;
   assign weight_b[0] = sw;
 
@@ -101,11 +157,11 @@ module pte_accumulate
     .p(weight_p)
   );
 
-  // the hessian products outlast the interval, so their operands are held here
-  logic [5:0][29:0] weighted;
-  logic [5:0][15:0] jac_hold;
+  // the hessian products outlast the stream, so their operands are held here
+  logic [TERMS-1:0][29:0] weighted;
+  logic [TERMS-1:0][15:0] jac_hold;
 
-  for (genvar k = 0; k < 6; k++) begin : g_hold
+  for (genvar k = 0; k < TERMS; k++) begin : g_hold
     logic        weighted_clk;
     logic        jac_clk;
     logic [29:0] weighted_reg;
@@ -113,7 +169,7 @@ module pte_accumulate
 
     pte_clock_gate u_weighted_gate (
       .clk(clk),
-      .enable(track[k+1]),
+      .enable(track[k+WEIGHT_READY-2]),
       .test_enable(scan_en),
       .gclk(weighted_clk)
     );
@@ -137,27 +193,45 @@ module pte_accumulate
     assign jac_hold[k] = jac_reg;
   end
 
-  // hessian products, three a cycle for seven cycles
-  logic [6:0]            hessian_phase;
-  logic [2:0][0:0][29:0] hessian_a;
-  logic [2:0][0:0][15:0] hessian_b;
-  logic [2:0][0:0][45:0] hessian_p;
-  logic [2:0]            hessian_valid;
+  // the start clears the chains by rotating zeros through them, which costs
+  // a gate at each adder instead of one at every bit
+  logic [CHAIN-1:0] sweep;
 
-  assign hessian_phase = track[10:4];
-
-  always_comb begin
-    hessian_a = '0;
-    hessian_b = '0;
-    for (int k = 0; k < 7; k++) begin
-      for (int m = 0; m < 3; m++) begin
-        hessian_a[m][0] |= {30{hessian_phase[k]}} & weighted[pair_a(3*k+m)];
-        hessian_b[m][0] |= {16{hessian_phase[k]}} & jac_hold[pair_b(3*k+m)];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep <= '0;
+    end else begin
+      sweep <= {sweep[CHAIN-2:0], clear};
     end
   end
 
-  for (genvar m = 0; m < 3; m++) begin : g_hessian
+  assign clearing = |sweep;
+
+  // hessian products and sums
+  logic [HESSIAN_STEPS-1:0]                hessian_phase;
+  logic [HESSIAN_WORDS-1:0][SUM_WIDTH-1:0] hessian_sum;
+
+  assign hessian_phase = track[HESSIAN_START+HESSIAN_STEPS-2:HESSIAN_START-1];
+
+  for (genvar m = 0; m < HESSIAN_UNITS; m++) begin : g_hessian
+    localparam int LENGTH = (HESSIAN_WORDS - m + HESSIAN_UNITS - 1) / HESSIAN_UNITS;
+
+    logic [0:0][29:0]              hessian_a;
+    logic [0:0][15:0]              hessian_b;
+    logic [0:0][45:0]              hessian_p;
+    logic                          hessian_valid;
+    logic                          chain_clk;
+    logic [LENGTH-1:0][SUM_WIDTH-1:0] chain;
+
+    always_comb begin
+      hessian_a = '0;
+      hessian_b = '0;
+      for (int s = 0; s < LENGTH; s++) begin
+        hessian_a[0] |= {30{hessian_phase[s]}} & weighted[pair_a(s*HESSIAN_UNITS+m)];
+        hessian_b[0] |= {16{hessian_phase[s]}} & jac_hold[pair_b(s*HESSIAN_UNITS+m)];
+      end
+    end
+
     pte_mult_shared #(
       .N(1),
       .AW(30),
@@ -168,24 +242,42 @@ module pte_accumulate
     ) u_hessian_mult (
       .clk(clk),
       .rst_n(rst_n),
-      .in_valid(|hessian_phase),
-      .a(hessian_a[m]),
-      .b(hessian_b[m]),
-      .out_valid(hessian_valid[m]),
-      .p(hessian_p[m])
+      .in_valid(|hessian_phase[LENGTH-1:0]),
+      .a(hessian_a),
+      .b(hessian_b),
+      .out_valid(hessian_valid),
+      .p(hessian_p)
     );
+
+    pte_clock_gate u_chain_gate (
+      .clk(clk),
+      .enable(hessian_valid || clearing),
+      .test_enable(scan_en),
+      .gclk(chain_clk)
+    );
+
+    // back in word order after its own length of steps
+    always_ff @(posedge chain_clk) begin
+      chain[LENGTH-2:0] <= chain[LENGTH-1:1];
+      chain[LENGTH-1] <= clearing ? '0 : chain[0] + SUM_WIDTH'(signed'(hessian_p[0][45:8]));
+    end
+
+    for (genvar s = 0; s < LENGTH; s++) begin : g_word
+      assign hessian_sum[s*HESSIAN_UNITS+m] = chain[s];
+    end
   end
 
-  // gradient and energy products, one a cycle
-  logic [6:0]       gradient_phase;
-  logic [0:0][15:0] gradient_a;
-  logic [0:0][21:0] gradient_b;
-  logic [0:0][37:0] gradient_p;
-  logic             gradient_valid;
+  // gradient and energy products
+  logic [GRADIENT_STEPS-1:0] gradient_phase;
+  logic [0:0][15:0]          gradient_a;
+  logic [0:0][21:0]          gradient_b;
+  logic [0:0][37:0]          gradient_p;
+  logic                      gradient_valid;
+  logic                      gradient_clk;
+  logic [GRADIENT_STEPS-1:0][SUM_WIDTH-1:0] gradient_sum;
+  logic [SUM_WIDTH-1:0]      energy_sum;
 
-  assign gradient_phase = {track[5:0], take};
-
-  assign gradient_a[0] = gradient_phase[6] ? res : jac;
+  assign gradient_phase = {track[GRADIENT_STEPS-2:0], take};
   assign gradient_b[0] = pr;
 
   pte_mult_shared #(
@@ -205,41 +297,64 @@ module pte_accumulate
     .p(gradient_p)
   );
 
-  // sums, each chain back in word order after its seven steps
-  logic [2:0][6:0][SUM_WIDTH-1:0] hessian_sum;
-  logic [6:0][SUM_WIDTH-1:0]      gradient_sum;
-  logic [SUM_WIDTH-1:0]           count_sum;
-  logic                           hessian_clk;
-  logic                           gradient_clk;
-  logic                           count_clk;
-
-  // the start clears the chains by rotating zeros through them for seven
-  // cycles, which costs a gate at each adder instead of one at every bit
-  logic [6:0] sweep;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep <= '0;
-    end else begin
-      sweep <= {sweep[5:0], clear};
-    end
-  end
-
-  assign clearing = |sweep;
-
-  pte_clock_gate u_hessian_gate (
-    .clk(clk),
-    .enable(hessian_valid[0] || clearing),
-    .test_enable(scan_en),
-    .gclk(hessian_clk)
-  );
-
   pte_clock_gate u_gradient_gate (
     .clk(clk),
     .enable(gradient_valid || clearing),
     .test_enable(scan_en),
     .gclk(gradient_clk)
   );
+
+  always_ff @(posedge gradient_clk) begin
+    gradient_sum[GRADIENT_STEPS-2:0] <= gradient_sum[GRADIENT_STEPS-1:1];
+    gradient_sum[GRADIENT_STEPS-1] <= clearing ? '0 : gradient_sum[0] + SUM_WIDTH'(signed'(gradient_p[0]));
+  end
+
+  if (ENERGY_APART) begin : g_energy_apart
+    logic [0:0][15:0] energy_a;
+    logic [0:0][21:0] energy_b;
+    logic [0:0][37:0] energy_p;
+    logic             energy_valid;
+    logic             energy_clk;
+
+    assign gradient_a[0] = jac;
+    assign energy_a[0] = res;
+    assign energy_b[0] = pr;
+
+    pte_mult_shared #(
+      .N(1),
+      .AW(16),
+      .BW(22),
+      .SIGNED_A(1'b1),
+      .SIGNED_B(1'b1),
+      .STAGES(2)
+    ) u_energy_mult (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(take),
+      .a(energy_a),
+      .b(energy_b),
+      .out_valid(energy_valid),
+      .p(energy_p)
+    );
+
+    pte_clock_gate u_energy_gate (
+      .clk(clk),
+      .enable(energy_valid || clearing),
+      .test_enable(scan_en),
+      .gclk(energy_clk)
+    );
+
+    always_ff @(posedge energy_clk) begin
+      energy_sum <= clearing ? '0 : energy_sum + SUM_WIDTH'(signed'(energy_p[0]));
+    end
+  end else begin : g_energy_last
+    assign gradient_a[0] = gradient_phase[TERMS] ? res : jac;
+    assign energy_sum = gradient_sum[TERMS];
+  end
+
+  // valid points in 23:0, outliers from 24 up
+  logic                 count_clk;
+  logic [SUM_WIDTH-1:0] count_sum;
 
   pte_clock_gate u_count_gate (
     .clk(clk),
@@ -248,19 +363,6 @@ module pte_accumulate
     .gclk(count_clk)
   );
 
-  always_ff @(posedge hessian_clk) begin
-    for (int m = 0; m < 3; m++) begin
-      hessian_sum[m][5:0] <= hessian_sum[m][6:1];
-      hessian_sum[m][6] <= clearing ? '0 : hessian_sum[m][0] + SUM_WIDTH'(signed'(hessian_p[m][0][45:8]));
-    end
-  end
-
-  always_ff @(posedge gradient_clk) begin
-    gradient_sum[5:0] <= gradient_sum[6:1];
-    gradient_sum[6] <= clearing ? '0 : gradient_sum[0] + SUM_WIDTH'(signed'(gradient_p[0]));
-  end
-
-  // valid points in 23:0, outliers from 24 up
   always_ff @(posedge count_clk) begin
     if (clear) begin
       count_sum <= '0;
@@ -272,14 +374,12 @@ module pte_accumulate
   end
 
   // drain
-  logic                                   drain_clk;
-  logic [31:0][SUM_WIDTH-1:0]             word;
+  logic                       drain_clk;
+  logic [31:0][SUM_WIDTH-1:0] word;
 
-  for (genvar w = 0; w < 21; w++) begin : g_word
-    assign word[w] = hessian_sum[w % 3][w / 3];
-  end
-
-  assign word[27:21] = gradient_sum;
+  assign word[20:0] = hessian_sum;
+  assign word[26:21] = gradient_sum[TERMS-1:0];
+  assign word[27] = energy_sum;
   assign word[28] = count_sum;
   assign word[31:29] = '0;
 

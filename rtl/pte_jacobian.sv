@@ -1,4 +1,6 @@
-module pte_jacobian (
+module pte_jacobian
+  import pte_pkg::*;
+(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -16,10 +18,59 @@ module pte_jacobian (
   output logic [15:0]              jac
 );
 
-  // the gradients arrive four cycles after the geometry, and the geometry is
-  // registered two cycles after its squares so that it still holds when the
-  // depth product starts
-  localparam int GEOMETRY_LOAD = 6;
+  // cycles after geo_valid
+  localparam int GRADIENT_DELAY = 4;
+  localparam int SQUARE_LATENCY = 4;
+  localparam int CROSS_START = GRADIENT_DELAY + 3;
+  localparam int LATENCY = 16;
+
+  // cross word 2p + g is pair p of ga (g = 0) or gb (g = 1), taken at step
+  // w / CROSS_UNITS of multiplier w % CROSS_UNITS
+  localparam int CROSS_WORDS = 10;
+  localparam int CROSS_UNITS = (CROSS_WORDS + POINT_INTERVAL - 1) / POINT_INTERVAL;
+  localparam int CROSS_STEPS = (CROSS_WORDS + CROSS_UNITS - 1) / CROSS_UNITS;
+  localparam int PRODUCT_LATENCY = 3;
+
+  // cycles after gain_valid
+  function automatic int pair_done(input int pair);
+    return PRODUCT_LATENCY + (2 * pair + 1) / CROSS_UNITS;
+  endfunction
+
+  localparam int TILT_DONE = pair_done(1) + PRODUCT_LATENCY;
+  localparam int STREAM = LATENCY - 1 - CROSS_START;
+
+  // j0 .. j5 are read one a cycle from STREAM on, each after it is loaded
+  // and before the next point loads it again
+  function automatic int term_done(input int term);
+    case (term)
+      0, 1: return pair_done(0);
+      2: return TILT_DONE;
+      default: return pair_done(term - 1);
+    endcase
+  endfunction
+
+  function automatic bit stream_fits();
+    for (int k = 0; k < 6; k++) begin
+      if (term_done(k) >= STREAM + k || term_done(k) + POINT_INTERVAL < STREAM + k) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the geometry is held from here until its last product, and is loaded as
+  // late as the perspective outputs allow
+  localparam int GEOMETRY_LOAD = POINT_INTERVAL - 1 < CROSS_START - 1 ? POINT_INTERVAL - 1 : CROSS_START - 1;
+  localparam int GEOMETRY_LAST = CROSS_START + (CROSS_STEPS - 1 > pair_done(1) ? CROSS_STEPS - 1 : pair_done(1));
+
+  // ga of the next point lands one interval after this one, gb a cycle later
+  localparam int GA_LAST = (CROSS_WORDS - 2) / CROSS_UNITS;
+  localparam int GB_LAST = (CROSS_WORDS - 1) / CROSS_UNITS;
+
+  if (!stream_fits() || GEOMETRY_LOAD < SQUARE_LATENCY || GEOMETRY_LAST > GEOMETRY_LOAD + POINT_INTERVAL
+      || GA_LAST + 1 >= POINT_INTERVAL || GB_LAST >= POINT_INTERVAL) begin : g_interval_check
+    $error("pte_jacobian: the product schedule does not fit POINT_INTERVAL %0d", POINT_INTERVAL);
+  end
 
   logic [GEOMETRY_LOAD-1:0] stage;
 
@@ -139,43 +190,50 @@ module pte_jacobian (
   assign xx_wide = signed'({1'b0, xx_plus});
   assign yy_wide = signed'({1'b0, yy_plus});
 
-  // two products a cycle for five cycles, ga on one multiplier and gb on the other
-  logic [6:0]       cross_track;
-  logic [4:0]       cross_phase;
-  logic [4:0]       cross_done;
+  // cross products, marks counted from gain_valid
+  localparam int TRACK = STREAM + 5;
+
+  logic [TRACK:1] cross_track;
+  logic [TRACK:0] mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_track <= '0;
     end else begin
-      cross_track <= {cross_track[5:0], gain_valid};
+      cross_track <= mark[TRACK-1:0];
     end
   end
 
-  assign cross_phase = {cross_track[3:0], gain_valid};
-  assign cross_done = cross_track[6:2];
+  assign mark = {cross_track, gain_valid};
 
-  logic [1:0][4:0][19:0] cross_table;
-  logic [1:0][0:0][24:0] cross_a;
-  logic [1:0][0:0][19:0] cross_b;
-  logic [1:0][0:0][44:0] cross_p;
-  logic [1:0]            cross_valid;
+  logic [1:0][4:0][19:0]                 cross_table;
+  logic [1:0][24:0]                      gain;
+  logic [CROSS_UNITS-1:0][0:0][24:0]     cross_a;
+  logic [CROSS_UNITS-1:0][0:0][19:0]     cross_b;
+  logic [CROSS_UNITS-1:0][0:0][44:0]     cross_p;
+  logic [CROSS_UNITS-1:0]                cross_valid;
+  logic [CROSS_UNITS-1:0][32:0]          cross_term;
 
   assign cross_table[0] = {yn_wide, xx_wide, xy, xn_wide, iz_wide};
   assign cross_table[1] = {xn_wide, xy, yy_wide, yn_wide, iz_wide};
-  assign cross_a[0][0] = ga;
-  assign cross_a[1][0] = gb;
+  assign gain = {gb, ga};
 
   always_comb begin
+    cross_a = '0;
     cross_b = '0;
-    for (int k = 0; k < 5; k++) begin
-      for (int m = 0; m < 2; m++) begin
-        cross_b[m][0] |= {20{cross_phase[k]}} & cross_table[m][k];
+    for (int s = 0; s < CROSS_STEPS; s++) begin
+      for (int m = 0; m < CROSS_UNITS; m++) begin
+        if (s * CROSS_UNITS + m < CROSS_WORDS) begin
+          cross_a[m][0] |= {25{mark[s]}} & gain[(s*CROSS_UNITS+m)%2];
+          cross_b[m][0] |= {20{mark[s]}} & cross_table[(s*CROSS_UNITS+m)%2][(s*CROSS_UNITS+m)/2];
+        end
       end
     end
   end
 
-  for (genvar m = 0; m < 2; m++) begin : g_cross
+  for (genvar m = 0; m < CROSS_UNITS; m++) begin : g_cross
+    logic [44:0] rounded;
+
     pte_mult_shared #(
       .N(1),
       .AW(25),
@@ -186,25 +244,45 @@ module pte_jacobian (
     ) u_cross_mult (
       .clk(clk),
       .rst_n(rst_n),
-      .in_valid(|cross_phase),
+      .in_valid(|mark[CROSS_STEPS-1:0]),
       .a(cross_a[m]),
       .b(cross_b[m]),
       .out_valid(cross_valid[m]),
       .p(cross_p[m])
     );
+
+    // rnd(p, 12)
+    assign rounded = cross_p[m][0] + 45'd2048;
+    assign cross_term[m] = rounded[44:12];
   end
 
-  // rnd(p, 12) of each product, then their sum or difference
+  // pair terms, a lone multiplier holds the ga term for a cycle
   logic signed [32:0] ga_term;
   logic signed [32:0] gb_term;
-  logic signed [44:0] ga_round;
-  logic signed [44:0] gb_round;
   logic signed [32:0] term_sum;
 
-  assign ga_round = signed'(cross_p[0][0]) + 45'sd2048;
-  assign gb_round = signed'(cross_p[1][0]) + 45'sd2048;
-  assign ga_term = ga_round[44:12];
-  assign gb_term = gb_round[44:12];
+  if (CROSS_UNITS > 1) begin : g_pair_together
+    assign ga_term = cross_term[0];
+    assign gb_term = cross_term[1];
+  end else begin : g_pair_apart
+    logic        first_clk;
+    logic [32:0] first_term;
+
+    pte_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(cross_valid[0]),
+      .test_enable(scan_en),
+      .gclk(first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_term <= cross_term[0];
+    end
+
+    assign ga_term = first_term;
+    assign gb_term = cross_term[0];
+  end
+
   assign term_sum = ga_term + gb_term;
 
   // depth product of the j2 term
@@ -226,7 +304,7 @@ module pte_jacobian (
   ) u_tilt_mult (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(cross_done[1]),
+    .in_valid(mark[pair_done(1)]),
     .a(tilt_a),
     .b(tilt_b),
     .out_valid(tilt_valid),
@@ -244,7 +322,7 @@ module pte_jacobian (
   logic signed [28:0] j5;
   logic signed [44:0] tilt_round;
 
-  assign raw_load = {tilt_valid, cross_done[4:2], cross_done[0]};
+  assign raw_load = {tilt_valid, mark[pair_done(4)], mark[pair_done(3)], mark[pair_done(2)], mark[pair_done(0)]};
   assign tilt_round = signed'(tilt_p[0]) + 45'sd2048;
 
   for (genvar k = 0; k < 5; k++) begin : g_raw_gate
@@ -287,12 +365,12 @@ module pte_jacobian (
   logic               high;
   logic               low;
 
+  assign stream = mark[STREAM+5:STREAM];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream <= '0;
       out_valid <= 1'b0;
     end else begin
-      stream <= {stream[4:0], tilt_valid};
       out_valid <= stream[0];
     end
   end

@@ -15,6 +15,11 @@ module pte_mult_shared #(
   output logic [N-1:0][AW+BW-1:0]     p
 );
 
+  // phase k registers its operands k cycles after in_valid, so a caller may
+  // change them after that cycle, and each product stays in p until the same
+  // product of a later set replaces it. An in_valid during the phases starts
+  // a new set, so a pool of one phase takes a new set every cycle.
+
   // pool size and phases
   localparam int NEEDED = (N + pte_pkg::POINT_INTERVAL - 1) / pte_pkg::POINT_INTERVAL;
   localparam int UNITS = NEEDED < 1 ? 1 : NEEDED;

@@ -1,4 +1,6 @@
-module pte_residual (
+module pte_residual
+  import pte_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -15,11 +17,17 @@ module pte_residual (
   output logic signed [21:0] pr
 );
 
-  // the results must meet the jacobian, whose products take longer, so the
-  // input waits here for an interval before the arithmetic
+  // the results must meet the jacobian 16 cycles after the geometry, so the
+  // input waits here and the arithmetic ends just in time
   localparam int LATENCY = 12;
-  localparam int COMPUTE = 6;
   localparam int DIVIDE = 4;
+  localparam int COMPUTE = LATENCY - DIVIDE - 2;
+
+  // the held input lasts one interval, and the next point's arithmetic must
+  // not start before these results are taken
+  if (COMPUTE > POINT_INTERVAL || COMPUTE + POINT_INTERVAL < LATENCY - 1) begin : g_interval_check
+    $error("pte_residual: the arithmetic does not fit POINT_INTERVAL %0d", POINT_INTERVAL);
+  end
 
   logic [LATENCY-1:0] stage;
 

@@ -63,13 +63,15 @@ def cell_models():
     return [path]
 
 
-def build(bench, work, jobs):
+def build(bench, work, jobs, package):
     sources = [os.path.join(ROOT, name) for name in BENCHES[bench] + MODELS]
     if bench == "lane":
         sources += [os.path.join(ROOT, name) for name in LANE_RTL] + cell_models()
+        if package:
+            sources[sources.index(os.path.join(ROOT, "rtl/pte_pkg.sv"))] = os.path.abspath(package)
     binary = os.path.join(work, "obj", bench + "_tb")
     command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "-Wno-fatal", "-Werror-USERERROR", "-Wno-lint", "-Wno-style",
         "--timescale", "1ns/1ps", "--top-module", bench + "_tb",
         "-j", str(jobs), "--Mdir", os.path.join(work, "obj"), "-o", bench + "_tb",
     ] + sources
@@ -123,13 +125,14 @@ def main():
                         help="repeat for several lanes; all eight when absent")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/back/unit"))
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--package", help="a copy of rtl/pte_pkg.sv to build with, for another sizing")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one bit of the expected sums, to see the bench fail")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    binary = build(args.bench, work, args.jobs)
+    binary = build(args.bench, work, args.jobs, args.package)
 
     runs = []
     if args.bench == "lane":

@@ -6,6 +6,8 @@ module lane_tb;
   localparam int FIELDS = 19;
   localparam int WORDS = 29;
   localparam int TIMEOUT = 20000;
+  localparam int INTERVAL = pte_pkg::POINT_INTERVAL;
+  localparam int PATH_AT_8 = 60;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -226,8 +228,12 @@ module lane_tb;
 
     if (first_retire >= 0) begin
       $display("point path: store read to last sum %0d cycles", first_retire - first_read + 1);
+      if (INTERVAL == 8 && first_retire - first_read + 1 > PATH_AT_8) begin
+        $display("FAIL point path longer than %0d cycles", PATH_AT_8);
+        errors++;
+      end
     end
-    $display("lane %0d: %0d points, %0d iterations, %0d errors", lane, point_count, iterations, errors);
+    $display("lane %0d: %0d points, %0d iterations, interval %0d, %0d errors", lane, point_count, iterations, INTERVAL, errors);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -10,7 +10,8 @@ module mult_shared_tb #(
 
   localparam int INTERVAL = pte_pkg::POINT_INTERVAL;
   localparam int UNITS = (N + INTERVAL - 1) / INTERVAL;
-  localparam int LATENCY = (N + UNITS - 1) / UNITS + STAGES;
+  localparam int PHASES = (N + UNITS - 1) / UNITS;
+  localparam int LATENCY = PHASES + STAGES;
 
   logic                     clk = 1'b0;
   logic                     rst_n;
@@ -99,9 +100,17 @@ module mult_shared_tb #(
     expected.push_back(row);
     due.push_back(cycle + longint'(LATENCY));
     in_valid = 1'b1;
-    @(posedge clk);
-    #1;
-    in_valid = 1'b0;
+
+    // the operands of each phase change as soon as the pool has taken them
+    for (int k = 0; k < PHASES; k++) begin
+      @(posedge clk);
+      #1;
+      in_valid = 1'b0;
+      for (int i = k * UNITS; i < (k + 1) * UNITS && i < N; i++) begin
+        a[i] = AW'({$urandom, $urandom});
+        b[i] = BW'({$urandom, $urandom});
+      end
+    end
   endtask
 
   initial begin
@@ -115,11 +124,21 @@ module mult_shared_tb #(
     @(posedge clk);
     #1;
 
-    // one point every interval, then random gaps
+    // one set every interval, then random gaps, then back to back
     for (int k = 0; k < POINTS; k++) begin
+      int gap;
       offer();
-      repeat (INTERVAL - 1 + (k < POINTS / 2 ? 0 : $urandom_range(0, 3))) @(posedge clk);
-      #1;
+      if (k < POINTS / 3) begin
+        gap = INTERVAL - PHASES;
+      end else if (k < 2 * POINTS / 3) begin
+        gap = INTERVAL - PHASES + $urandom_range(0, 3);
+      end else begin
+        gap = 0;
+      end
+      if (gap > 0) begin
+        repeat (gap) @(posedge clk);
+        #1;
+      end
     end
     repeat (LATENCY + 4) @(posedge clk);
 
