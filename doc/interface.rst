@@ -168,9 +168,10 @@ Fill and point transfers
 
 A transfer takes place in each ``clk`` cycle in which valid and ready are
 both 1. ``fill_ready`` and ``point_ready`` are 0 while the clk domain is in
-reset, while an iteration runs and while a start is queued. They fall in
-the core cycle after the one that takes a start, and the beats accepted up
-to then belong to the tile and point stores that the iteration uses. Data
+reset, while a start is queued, and from the core cycle after the one that
+takes a start until the iteration's 29th word has been transferred on the
+result port. The beats accepted up to the start belong to the tile and point
+stores that the iteration uses. Data
 offered while they are 0 waits; nothing is dropped.
 
 The tile is loaded in row-major order: 64 beats a row, beat ``b`` of row

@@ -112,24 +112,32 @@ Drain
 
 When every lane shows ``done``, the sequencer reads word 0 to 28 from all
 lanes at once, one word a cycle while it holds a credit. The word reaches
-``result_data`` six cycles after ``dr_valid``:
+``result_data`` seven cycles after ``dr_valid`` at the lane port, and six
+after the lane's output register:
 
-===== ========================================================
+===== ==============================================================
 Cycle Register
-===== ========================================================
+===== ==============================================================
 1     lane output register ``dr_data``
-2     first adder level (four sums of two, 49 bits)
-3     second adder level (two sums, 50 bits)
-4     third adder level at the spine's centre (51 bits)
-5     south-edge register in the port column
-6     result buffer output, ``result_data``
-===== ========================================================
+2     lane bank in the spine beside the lane
+3     column sum of lanes ``c`` and ``c + 4`` (49 bits)
+4     column sums at the spine's centre
+5     second and third adder levels at the centre (51 bits)
+6     south-edge register in the port column
+7     result buffer output, ``result_data``
+===== ==============================================================
 
-``result_ready`` never reaches the lanes. The sequencer starts with eight
-credits, spends one for each word it reads and gets one back for each word
-transferred on the result port. The result buffer holds eight words, so it
-never overflows and, with ``result_ready`` held high, the drain issues one
-word a cycle.
+The first adder level sits in each column between the two lanes that it
+adds, and the four column sums cross to the centre as plain registers, so
+no adder drives a long wire. ``result_ready`` never reaches the lanes.
+
+The credit for a word returns through a register at the port and two more
+stages back to the sequencer at the spine's west end, so the credit loop is
+14 cycles long. The sequencer starts with 14 credits, spends one for each
+word it reads and gets one back for each word transferred on the result
+port. The result buffer holds 14 words (13 entries and the output register),
+so it never overflows and, with ``result_ready`` held high, the drain reads
+one word a cycle.
 
 Lane pipeline
 -------------
