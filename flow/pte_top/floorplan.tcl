@@ -138,94 +138,146 @@ puts [format "pins: %d south at %.3f um steps, %d west" [llength $south_pins] $p
 swap_scan_flops $scan_twins $scan_enable_port $synchronizers
 
 # regions
-# The register slave and the sequencer keep to the spine's west end, and the point and result ports'
-# logic to the lower half of the port column. A region keeps all other cells out, so the upper half
-# stays free for the buffers of the fill bus. Registers that drive a lane stay free to follow it.
+# Each lane's register bank stands in the spine beside that lane's pins, and the middle of the spine
+# holds the reduction's column stage between the two banks of each lane column and, west of lane
+# column 0, the register slave and the sequencer. The fill bus register and the reduction's centre
+# stand where the port column meets the spine, and the port registers in the lower half of the port
+# column. A region keeps all other cells out, so the regions leave free room along the spine and the
+# west edge for the buffers of nets that pass them.
 # The regions are made after the scan swap, which replaces the flops.
-proc drives_lane {inst} {
-  set nets {}
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      lappend nets [$term getNet]
-    }
+set pin_xs {}
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [$mterm getBBox]
+    lappend pin_xs [microns [$box xMin]] [microns [$box xMax]]
   }
-  for {set level 0} {$level < 2} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach sink [$net getITerms] {
-        set master [[$sink getInst] getMaster]
-        if {[$master isBlock]} {
-          return 1
-        }
-        if {[$sink isInputSignal] && [llength [signal_inputs $master]] == 1} {
-          foreach term [[$sink getInst] getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-              lappend next [$term getNet]
-            }
-          }
-        }
+}
+set pin_low [expr {[tcl::mathfunc::min {*}$pin_xs] - $bank_margin}]
+set pin_high [expr {[tcl::mathfunc::max {*}$pin_xs] + $bank_margin}]
+
+set region_boxes {}
+foreach lane $lanes {
+  regexp {(\d)$} [$lane getName] -> index
+  set x [lindex $lane_x [expr {$index % 4}]]
+  if {$index < 4} {
+    set box [list [expr {$x + $pin_low}] $spine_bottom [expr {$x + $pin_high}] [expr {$spine_bottom + $bank_depth}]]
+  } else {
+    set box [list [expr {$x + $pin_low}] [expr {$spine_top - $bank_depth}] [expr {$x + $pin_high}] $spine_top]
+  }
+  lappend region_boxes bank_$index $box [lmap pattern $bank_patterns {format $pattern $index}]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set centre [expr {[lindex $lane_x $column] + $lane_width / 2}]
+  set box [list [expr {$centre - $column_width / 2}] [expr {$spine_bottom + $bank_depth}] \
+    [expr {$centre + $column_width / 2}] [expr {$spine_top - $bank_depth}]]
+  lappend region_boxes column_$column $box [lmap pattern $column_patterns {format $pattern $column $column}]
+}
+lappend region_boxes junction [list $column_left $spine_bottom $column_right $spine_top] $junction_patterns
+lappend region_boxes port_column [list $column_left 0 $column_right [expr {$port_column_share * $lane_height}]] \
+  $port_column_patterns
+lassign $west_end_span west_left west_right
+lappend region_boxes west_end [list $west_left [expr {$spine_bottom + $bank_depth}] $west_right \
+  [expr {$spine_top - $bank_depth}]] $west_end_patterns
+
+proc first_region {name region_boxes} {
+  foreach {region box patterns} $region_boxes {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $region
       }
     }
-    set nets $next
   }
-  return 0
+  return ""
 }
 
-proc make_region {name box} {
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+set members [dict create]
+foreach inst [$block getInsts] {
+  set region [first_region [string map {\\ {}} [$inst getName]] $region_boxes]
+  if {$region ne ""} {
+    dict lappend members $region $inst
+  }
+}
+
+# Logic joins a region when every load it drives is in that region, so that each region holds the
+# input cones of its registers and the free room is left to cells that several regions share.
+proc load_region {inst assigned} {
+  set region ""
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$term getNet] getBTerms]] > 0} {
+      return ""
+    }
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]
+      if {![dict exists $assigned $name]} {
+        return ""
+      }
+      if {$region eq ""} {
+        set region [dict get $assigned $name]
+      } elseif {[dict get $assigned $name] ne $region} {
+        return ""
+      }
+    }
+  }
   return $region
 }
 
-proc fence {name box patterns} {
-  set region [make_region $name $box]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]] && ![drives_lane $inst]} {
-        $region addInst $inst
+proc input_drivers {inst} {
+  set drivers {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set driver [net_driver [$term getNet]]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
       }
     }
   }
-  puts [format "region %s: %d cells in {%s} um" $name [llength [$region getRegionInsts]] \
+  return $drivers
+}
+
+set assigned [dict create]
+set pending {}
+dict for {region insts} $members {
+  foreach inst $insts {
+    dict set assigned [$inst getName] $region
+    lappend pending {*}[input_drivers $inst]
+  }
+}
+set cones 0
+for {set next 0} {$next < [llength $pending]} {incr next} {
+  set inst [lindex $pending $next]
+  set master [$inst getMaster]
+  if {[dict exists $assigned [$inst getName]] || ![$master isCore] || [$master isSequential]} {
+    continue
+  }
+  set region [load_region $inst $assigned]
+  if {$region ne ""} {
+    dict set assigned [$inst getName] $region
+    dict lappend members $region $inst
+    lappend pending {*}[input_drivers $inst]
+    incr cones
+  }
+}
+puts "regions: $cones logic cells join the region of their loads"
+
+foreach {name box patterns} $region_boxes {
+  if {![dict exists $members $name]} {
+    error "region $name: no instance matches [join $patterns {, }]"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  foreach inst [dict get $members $name] {
+    $region addInst $inst
+  }
+  puts [format "region %s: %d cells in {%s} um" $name [llength [dict get $members $name]] \
     [join [lmap value $box {format %.3f $value}]]]
 }
-fence west_end [list 0 $spine_bottom $west_end_width $spine_top] $west_end_modules
-fence port_column [list $column_left 0 $column_right [expr {$port_column_share * $lane_height}]] $port_column_modules
-
-# The fill and beat select of the broadcast copies stands where the port column meets the spine, so
-# that each fill pin reaches every lane column's copy by the shortest way. Its cells are the logic
-# within two levels ahead of the copies' data inputs.
-set junction [make_region bus_select [list $column_left $spine_bottom $column_right $spine_top]]
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[string match $broadcast_copies [$inst getName]]} {
-    lappend frontier [[$inst findITerm D] getNet]
-  }
-}
-for {set level 0} {$level < 2} {incr level} {
-  set next {}
-  foreach net $frontier {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$inst getRegion] ne "NULL"} {
-      continue
-    }
-    $junction addInst $inst
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        lappend next [$term getNet]
-      }
-    }
-  }
-  set frontier $next
-}
-puts [format "region bus_select: %d cells in the port column's crossing with the spine" \
-  [llength [$junction getRegionInsts]]]
 
 report_stage 1_floorplan
 save_stage 1_floorplan

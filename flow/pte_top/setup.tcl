@@ -23,11 +23,18 @@ set lane_halo 1.0
 set lane_step 1.728
 
 # regions
-set west_end_width 60.0
-set west_end_modules {u_axi_regs.* u_sequencer.*}
-set port_column_modules {u_point_dist.* u_result_port.*}
+# Patterns name registers and clock gates, whose flat names keep the RTL's hierarchy, and %d stands
+# for the lane or the lane column. An instance joins the first region that names it.
+set bank_patterns {{gen_lane\[%d\].*}}
+set bank_depth 5.0
+set bank_margin 2.0
+set column_patterns {{gen_column\[%d\].*} {u_reduce.gen_column\[%d\].*}}
+set column_width 30.0
+set junction_patterns {u_fill_bcast.bus_* u_fill_bcast.u_bus_gate* u_reduce.*}
+set port_column_patterns {u_point_dist.* u_result_port.* u_fill_bcast.*}
 set port_column_share 0.5
-set broadcast_copies {u_fill_bcast.gen_column*.data*}
+set west_end_patterns {u_axi_regs.* u_sequencer.*}
+set west_end_span {4.0 54.0}
 
 # pins
 set south_pin_layers {M3 M5}
