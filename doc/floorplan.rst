@@ -4,17 +4,20 @@ Floorplan
 The top places its eight lanes in two rows of four with a horizontal spine
 between them. The north row (lanes 4 to 7) is placed R0 and the south row
 (lanes 0 to 3) is mirrored (MX), so that every lane's pin edge faces the
-spine. The spine holds the top's own logic. A port column between lanes 1
-and 2, continued by the same gap between lanes 5 and 6, carries the fill,
-point and result buses from the south edge to the spine. Every other pair of
-neighbouring lanes is separated by a plain channel.
+spine. The spine holds the top's own logic, with each lane's register bank
+beside that lane's pins. A port column between lanes 1 and 2, continued by
+the same gap between lanes 5 and 6, carries the fill, point and result
+buses from the south edge to the spine. Every other pair of neighbouring
+lanes is separated by a plain channel.
 
 .. image:: ../runs/images/top_placed.png
    :width: 600
 
-The top has no rows over a lane. The lane's abstract blocks M1 to M6, and an
-obstruction that lets only the supply through blocks M7 over each lane, so no
-top net runs over a lane.
+The picture shows each lane with the cells and macros of the placed lane and
+the top's placement regions as grey boxes. The top has no rows over a lane.
+The lane's abstract blocks M1 to M6 but for its M6 supply straps, and an
+obstruction that lets only the supply through blocks M7 over each lane, so
+no top net runs over a lane.
 
 Outline
 -------
@@ -25,43 +28,43 @@ lane's abstract, and from three settings of the top:
 ======================= ========= ========== ===========================================
 Dimension               Asked     Placed     Reason
 ======================= ========= ========== ===========================================
-channel                 9 um      10.152 um  a tapped row of buffers between 1 um halos
-port column             30 um     30.888 um  265 south pins and their first registers
+channel                 9 um      10.422 um  a tapped row of buffers between 1 um halos
+port column             30 um     31.158 um  265 south pins and their first registers
 spine                   40 um     40.230 um  horizontal wiring of the top, see below
 ======================= ========= ========== ===========================================
 
 Each lane's x origin is rounded up to a multiple of 1.728 um, the common
 multiple of the 0.054 um site and of the M1, M3, M5 and M7 pitches, so the
 lanes sit on the placement grid and their M5 pins on the top's tracks. The
-north row starts on a row boundary. With the present lane of
-155.736 x 156.060 um this gives:
+north row starts on a row boundary. With the lane of 141.642 x 141.480 um
+this gives:
 
 =================== =================================================== ============
 Side                Sum                                                 Length
 =================== =================================================== ============
-width               4 lanes + 2 channels + port column                  674.136 um
-height              2 lanes + spine                                     352.350 um
+width               4 lanes + 2 channels + port column                  618.570 um
+height              2 lanes + spine                                     323.190 um
 =================== =================================================== ============
 
 The aspect ratio is 1.91. The outline grows with the lane and is fixed at RTL
-freeze. A lane of 125 um would give about 550 x 290 um.
+freeze.
 
 Port column
 -----------
 
 The south edge holds 265 pins: 130 of the fill port, 69 of the point port and
-66 of the result port. They alternate between M3 and M5 tracks, 0.109 um
+66 of the result port. They alternate between M3 and M5 tracks, 0.110 um
 apart, which puts any two pins of one layer at least four tracks apart. With
-1 um left free at each side the pins need the 30.9 um of the column. The
-column's lower half is a placement region for the point distributor and the
-result port, whose logic then stands beside its pins. The upper half stays
-free for the buffers that carry the fill bus to the spine.
+1 um left free at each side the pins need the 31.2 um of the column. The
+column's lower half is a placement region for the port registers, so the
+fill, point and result logic stands beside its pins. The upper half stays
+free for the buffers that carry the buses to the spine.
 
 South pin order
 ---------------
 
-The pins run west to east from x = 322.6 um. Odd positions are on M3 and
-even positions on M5.
+The pins run west to east from x = 294.705 um to 323.865 um. Odd positions
+are on M3 and even positions on M5.
 
 ========== ===========================================
 Position   Pins
@@ -79,37 +82,48 @@ West pins
 ---------
 
 The register, clock, reset and scan pins (248) stand on the west edge on M4
-and M6 within the spine's height, 157.06 to 195.29 um, where the pin placer
+and M6 within the spine's height, 142.48 to 180.71 um, where the pin placer
 orders them for wire length.
 
 Spine
 -----
 
-At the busiest cut, just east of the west end, the spine carries about 360
-horizontal wires: the lanes' scan chains to the west pins, the sequencer's
-128-bit pose beat to the broadcast copies, and the point counts and status
-back to the register slave. M4 and M6 give about 36 tracks per um, so half
-of them take these wires in about 20 um. The rest of the 40 um covers the
-halos, the lane pins' turn into the spine and the router's margin. Global
-routing of the placed top used 20.9% of M4 and 23.3% of M6, and its 801
-tracks of overflow lay in 0.1% of the die, at the corner of the west end
-region.
+At the busiest cut, just east of the west end, the spine carries about 400
+horizontal wires: the lanes' scan chains to the west pins, the broadcast and
+point buses on their way to the lane banks, the sequencer's beat to the fill
+bus register, the drain reads to the column stages, and the point counts and
+status back to the register slave. M4 and M6 give about 36 tracks per um, so
+half of them take these wires in about 22 um. The rest of the 40 um covers
+the halos, the lane pins' turn into the spine and the router's margin.
+Global routing of the placed top uses 17.1% of M4 and 15.2% of M6 and ends
+without overflow. The fullest spot, at the east edge of the column stage of
+lane column 0, asks for 119% of what detailed routing can fill, and 0.6% of
+the die is above 100%.
 
 Placement regions
 -----------------
 
-================ ================================ ==============================================
-Region           Box                              Contents
-================ ================================ ==============================================
-``west_end``     the first 60 um of the spine     register slave and sequencer
-``port_column``  lower half of the port column    point distributor and result port
-``bus_select``   port column within the spine     fill and beat select of the broadcast copies
-================ ================================ ==============================================
+The regions are found by instance name. Each takes the registers and clock
+gates that its patterns name and the logic whose every load lies in it, so
+an adder stands with the registers that it feeds. A region keeps every
+other cell out, so the regions are kept to what their cells need and leave
+free room along the spine and the west edge for the buffers of nets that
+pass them.
 
-Registers that drive a lane pin are left out of ``west_end`` and
-``port_column`` so that each follows its lane column. A region also keeps
-every other cell out, which is why the port column's region covers only its
-lower half. The channels carry soft blockages, so they take buffers only.
+=============== ======================================== ==============================================
+Region          Box                                      Contents
+=============== ======================================== ==============================================
+``bank_<i>``    5 um deep along lane i's pin span, on    ``gen_lane[i]``, the lane's input and drain
+                the spine's edge facing lane i           registers
+``column_<c>``  30 um wide at the middle of lane         ``gen_column[c]`` and
+                column c, between its two banks          ``u_reduce.gen_column[c]``, the drain read
+                                                         stage and the column sum
+``junction``    the port column within the spine         fill bus register, reduction centre and sum
+``port_column`` lower half of the port column            fill, point and result port registers
+``west_end``    4 to 54 um, between the banks            register slave and sequencer
+=============== ======================================== ==============================================
+
+The channels carry soft blockages, so they take buffers only.
 
 Power grid
 ----------
@@ -126,7 +140,9 @@ M9        straps   1.6 um    21.6 um    whole die, the block's supply pins
 ========= ======== ========= ========== =================================================
 
 The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um to keep within the
-deck's spacing. M8 and M9 carry no signal.
+deck's spacing. M8 and M9 carry no signal. The grid stage fails unless every
+lane supply pin takes vias from M7 and none of them reaches into the
+abstract's obstructions. Each of the 16 lane supply pins takes 338 vias.
 
 Scan
 ----
@@ -141,35 +157,48 @@ back west along the north half, so both of its ends face the west pins.
 ===== ========= =======
 Chain Clock     Flops
 ===== ========= =======
-0     clk       731
-1     clk       731
-2     clk       731
+0     clk       1,463
+1     clk       1,463
+2     clk       1,462
 3     axi_clk   340
 ===== ========= =======
+
+Lane views
+----------
+
+The top reads the lane as an abstract and one timing view per corner, which
+``views-lane`` writes from the placed lane. Each corner is written in a
+session of its own, from the lane's constraints without their
+``set_driving_cell`` lines, because a driving cell would enter every arc of
+the view. The views are taken before the lane's clock tree, so they carry no
+insertion delay, and the lane's macros have a typical view only. The top's
+figures below are therefore estimates.
 
 Placed results
 --------------
 
-These figures come from the synthesized netlist of the top and from views
-written out of an early lane layout, so they are estimates. The run read the
-functional constraints with an input clock added on the two reset pins,
-because the layout's constraint check counts the synchronizers' inputs as
-unconstrained without it.
+The figures come from the synthesized top at a point interval of 11 and
+from the lane views above. The run read the functional constraints with
+the scan data ports given a four-cycle path, the shift period, in place of
+their functional budget.
 
 ============================================== ==================================
 Figure                                         Value
 ============================================== ==================================
-cells after synthesis                          7,125
-cells after placement, without taps           15,618, of them 8,454 buffers
-taps                                           9,766
-cell area, taps included                       2,453 um2
-cells in the channels                          0
-WNS, TNS after placement, repair_design        -443.0 ps, -24,887 ps
-WNS, TNS after a further repair_timing         -315.7 ps, -19,049 ps
-run time on 4 threads                          floorplan 4 s, grid 2 s, placement 60 s
+cells after synthesis                          10,619
+cells after placement, without taps           20,420, of them 13,278 buffers
+                                               and inverters
+taps                                           8,850
+cell area, taps included                       3,326 um2
+WNS, TNS after timing-driven placement         +9.5 ps, 0 ps
+WNS, TNS after legalization                    -38.2 ps, -76.3 ps
+WNS, TNS after repair_timing                   +38.5 ps, 0 ps
+worst path                                     ``gen_lane[3].lane_dr_data[0]`` to
+                                               ``u_reduce.gen_column[3].column_sum[47]``
+run time on 6 threads                          floorplan 5 s, grid 9 s, placement 27 s
 ============================================== ==================================
 
-The placed top misses the target of -50 ps. The scan ports, which the
-functional mode times with 40% of the 1 ns period, cannot reach the eastern
-lanes from the west edge in that time, and the lanes ask for their control
-inputs about 150 ps after the clock edge.
+With the scan ports timed at 40% of the period in functional mode, the same
+netlist places at -130.3 ps and -1,480 ps TNS. The worst
+paths then run from the scan outputs of lanes 3 and 7 to the west pins,
+which no functional budget can reach from the east end.
