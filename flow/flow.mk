@@ -54,15 +54,18 @@ eco-lane: $(LANE_DIR)/$(LANE_ECO_STAGE).odb
 	$(call lane_stage,$(LANE_ECO_STAGE)_eco,eco)
 
 # The lane's abstract and its timing view at each corner, each corner in a session of its own. They
-# come from the placed lane until the clock tree stage is trusted (LANE_VIEW_STAGE=4_cts).
+# come from the placed lane until the clock tree stage is trusted (LANE_VIEW_STAGE=4_cts). Sign-off
+# reads the typical view too.
 LANE_VIEW_STAGE ?= 3_place
-LANE_VIEWS_OUT := $(LANE_DIR)/pte_lane.lef $(LANE_DIR)/pte_lane_slow.lib $(LANE_DIR)/pte_lane_fast.lib
+LANE_VIEWS_OUT := $(LANE_DIR)/pte_lane.lef $(LANE_DIR)/pte_lane_slow.lib $(LANE_DIR)/pte_lane_typical.lib \
+  $(LANE_DIR)/pte_lane_fast.lib
 
 $(LANE_DIR)/views.stamp: STAMP_TEXT = $(PNR) $(PLATFORM_DIR) $(LANE_VIEW_STAGE)
 $(LANE_DIR)/views.stamp: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/views.tcl FORCE
 	$(content_stamp)
 $(LANE_VIEWS_OUT) &: $(LANE_DIR)/views.stamp
 	$(call lane_stage,views_slow,views,VIEW_CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE))
+	$(call lane_stage,views_typical,views,VIEW_CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE))
 	$(call lane_stage,views_fast,views,VIEW_CORNER=FF VIEW_STAGE=$(LANE_VIEW_STAGE))
 
 views-lane: $(LANE_VIEWS_OUT)

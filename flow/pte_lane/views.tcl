@@ -7,7 +7,7 @@ foreach library {design checks reports} {
 # one corner a session
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
-set view [dict get {SS slow FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 set stage $::env(VIEW_STAGE)
 
 # view constraints
