@@ -4,7 +4,8 @@ Design review
 The plan was read by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below has a failing case, and the
 plan was fixed as stated. The last column names the test or run that covers
-the finding. A finding stays open until that test or run exists and passes.
+the finding. A finding stays open until that test or run exists and passes. The
+status is that of the runs recorded in the runs table.
 
 First reading
 -------------
@@ -28,7 +29,7 @@ First reading
      - Commands from the slave are toggles, acted on once per change. Events
        from the core are levels or toggles.
      - bench run ``starts``
-     - open
+     - passes
    * - R2
      - A pending start followed by ``axi_rst_n`` alone runs with a reset pose.
        ``rst_n`` alone while the slave runs loses a START that was answered OKAY.
@@ -37,7 +38,7 @@ First reading
        with SLVERR while the core is in reset. START snapshots the pose when it
        is accepted.
      - bench run ``resets``
-     - open
+     - passes
    * - R3
      - The kit's SRAM model ORs a write into the old word and starts unknown, so
        a second tile is ORed into the first.
@@ -46,7 +47,7 @@ First reading
        cycle without an enabled read. They are named as the macros' models for
        sign-off.
      - bench run ``complement``
-     - open
+     - passes
    * - R4
      - South port nets routed over a south lane to the spine reach 125 to 142 ps
        of transition, over the 120 ps of revision B, and no buffer can be added
@@ -73,13 +74,13 @@ First reading
      - The depth test against a minimum comes before the reciprocal, and pixel
        coordinates saturate, with saturation making the point an outlier.
      - model cases and bench run ``edges``
-     - open
+     - passes
    * - R7
      - Eight lane sums near ``2^44`` overflow a 48-bit total.
      - medium
      - The reduction tree is 51 bits wide and the word is sign-extended.
      - bench run ``maxsum``
-     - open
+     - passes
    * - R8
      - Result-buffer pointers behind a closed clock gate miss the reset and show
        a stale word after it.
@@ -87,14 +88,15 @@ First reading
      - Every clock gate in front of registers with a reset is opened by the
        reset, which is held at least two cycles.
      - bench runs ``resets`` and ``backpressure``
-     - open
+     - passes
    * - R9
      - Three facing macro pairs do not fit the lane and push utilization to 58%.
      - medium
      - The point macros are stacked in one column, and the outline comes from
        the macro row and the 53% rule.
-     - first lane placement and the floorplan check
-     - open
+     - lane placement (macro row 115.6 um, utilization 53.1%) and the floorplan
+       check
+     - passes
    * - R10
      - No clock tree plan. Hold across the two clock trees needs about 200 ps of
        delay on every crossing bit.
@@ -125,14 +127,14 @@ Second reading
      - During either reset the core loads its copy from the toggle, and commands
        are refused until both domains are out of reset.
      - bench run ``resets``
-     - open
+     - passes
    * - S2
      - A start queued behind a running iteration could use the pose written
        after it, or a mixture of two poses.
      - high
      - START takes a snapshot of the pose shadow when it is accepted.
      - bench run ``posequeue``
-     - open
+     - passes
    * - S3
      - Skew between the ``clk`` and ``axi_clk`` ports was assumed to be zero, so
        a crossing path that passes at the block can fail in the chip.
@@ -140,7 +142,7 @@ Second reading
      - A maximum port skew of 25 ps in :doc:`integration`, added to the setup
        and hold uncertainty of every path between the clocks.
      - constraints, early sign-off of each level
-     - open
+     - passes
    * - S4
      - The plan said both that an AXI reset cannot change a pending start and
        that any reset cancels it.
@@ -148,7 +150,7 @@ Second reading
      - An accepted start survives a reset of the register domain alone. Only
        ``rst_n`` cancels it, and STATUS records that.
      - bench run ``resets``
-     - open
+     - passes
    * - S5
      - A point sent to a lane that holds 512 either hangs the point port or
        overwrites point 0.
@@ -156,4 +158,4 @@ Second reading
      - The point is accepted and discarded, the store is unchanged, and a
        sticky overflow bit is set.
      - bench run ``overflow``
-     - open
+     - passes
