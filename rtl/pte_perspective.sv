@@ -135,15 +135,21 @@ module pte_perspective (
   assign recip = recip_product[30:15];
 
   // late copy of the point fields
-  logic       deep_late;
-  logic [4:0] n_late;
-  logic [9:0] iref_late;
-  logic [5:0] pw_late;
+  // the next point may load the hold at stage 6, so the fields read from stage
+  // 7 on are copied at stage 5, and n, which is read at stage 5, at stage 4
+  logic        deep_late;
+  logic [4:0]  n_late;
+  logic [15:0] rho_late;
+  logic [9:0]  iref_late;
+  logic [5:0]  pw_late;
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
-      deep_late <= deep_hold;
       n_late <= n_hold;
+    end
+    if (stage[5]) begin
+      deep_late <= deep_hold;
+      rho_late <= rho_hold;
       iref_late <= iref_hold;
       pw_late <= pw_hold;
     end
@@ -165,7 +171,7 @@ module pte_perspective (
     end else if (stage[6]) begin
       wide_a = qy_hold;
     end else begin
-      wide_a = $signed({10'd0, rho_hold});
+      wide_a = $signed({10'd0, rho_late});
     end
   end
 

@@ -121,6 +121,13 @@ module pte_project (
       qx <= q_next[0];
       qy <= q_next[1];
       qz <= q_next[2];
+    end
+  end
+
+  // the point fields leave the hold early, because at an interval of 6 the
+  // next point replaces them before the row sums are done
+  always_ff @(posedge clk) begin
+    if (trans_valid) begin
       rho_out <= rho_hold;
       iref_out <= iref_hold;
       pw_out <= pw_hold;

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/front/unit}
 VERILATOR=${VERILATOR:-verilator}
 THREADS=${THREADS:-2}
+PACKAGE=${PACKAGE:-rtl/pte_pkg.sv}
 mkdir -p "$BUILD"
 
 passed=0
@@ -60,16 +61,16 @@ index=0
 for shape in "${pool_shapes[@]}"; do
   name=mult_shared_$index
   # shellcheck disable=SC2086
-  build "$name" mult_shared_tb $shape rtl/pte_pkg.sv rtl/pte_mult_shared.sv tests/unit/mult_shared_tb.sv \
+  build "$name" mult_shared_tb $shape "$PACKAGE" rtl/pte_mult_shared.sv tests/unit/mult_shared_tb.sv \
     && run "$name" mult_shared_tb
   record $? "pool $shape"
   index=$((index + 1))
 done
 
 # projection and perspective
-build project project_tb rtl/pte_pkg.sv rtl/pte_mult_shared.sv rtl/pte_project.sv tests/unit/project_tb.sv
+build project project_tb "$PACKAGE" rtl/pte_mult_shared.sv rtl/pte_project.sv tests/unit/project_tb.sv
 record $? "projection build"
-build perspective perspective_tb rtl/pte_pkg.sv rtl/pte_perspective.sv tests/unit/perspective_tb.sv
+build perspective perspective_tb "$PACKAGE" rtl/pte_perspective.sv tests/unit/perspective_tb.sv
 record $? "perspective build"
 for set in cases random; do
   run project project_tb "+vectors=$BUILD/project_$set.vec"
