@@ -8,7 +8,6 @@ module pte_jacobian
   input  logic signed [15:0]       xn,
   input  logic signed [15:0]       yn,
   input  logic [15:0]              iz,
-  input  logic                     grad_valid,
   input  logic signed [15:0]       gxs,
   input  logic signed [15:0]       gys,
   input  logic [15:0]              fx,
@@ -20,7 +19,7 @@ module pte_jacobian
 
   // cycles after geo_valid
   localparam int GRADIENT_DELAY = 4;
-  localparam int SQUARE_LATENCY = 4;
+  localparam int SQUARE_LATENCY = 5;
   localparam int CROSS_START = GRADIENT_DELAY + 3;
   localparam int LATENCY = 16;
 
@@ -82,39 +81,40 @@ module pte_jacobian
     end
   end
 
-  // squares and cross term
-  logic [2:0][15:0] square_a;
-  logic [2:0][15:0] square_b;
-  logic [2:0][31:0] square_p;
-  logic             square_valid;
+  // squares, then the gains once the gradients arrive, on one multiplier
+  // from the cycle after geo_valid
+  logic [4:0][16:0] small_a;
+  logic [4:0][15:0] small_b;
+  logic [4:0][32:0] small_p;
+  logic             gain_valid;
 
-  assign square_a = {xn, yn, xn};
-  assign square_b = {yn, yn, xn};
+  assign small_a = {{1'b0, fy}, {1'b0, fx}, 17'(xn), 17'(yn), 17'(xn)};
+  assign small_b = {gys, gxs, yn, yn, xn};
 
   pte_mult_shared #(
-    .N(3),
-    .AW(16),
+    .N(5),
+    .AW(17),
     .BW(16),
     .SIGNED_A(1'b1),
     .SIGNED_B(1'b1),
     .STAGES(1)
-  ) u_square_mult (
+  ) u_small_mult (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(geo_valid),
-    .a(square_a),
-    .b(square_b),
-    .out_valid(square_valid),
-    .p(square_p)
+    .in_valid(stage[0]),
+    .a(small_a),
+    .b(small_b),
+    .out_valid(gain_valid),
+    .p(small_p)
   );
 
   logic signed [31:0] xx_full;
   logic signed [31:0] yy_full;
   logic signed [31:0] xy_full;
 
-  assign xx_full = signed'(square_p[0]) + 32'sd2048;
-  assign yy_full = signed'(square_p[1]) + 32'sd2048;
-  assign xy_full = signed'(square_p[2]) + 32'sd2048;
+  assign xx_full = signed'(small_p[0][31:0]) + 32'sd2048;
+  assign yy_full = signed'(small_p[1][31:0]) + 32'sd2048;
+  assign xy_full = signed'(small_p[2][31:0]) + 32'sd2048;
 
   // geometry hold
   logic               geometry_clk;
@@ -142,38 +142,13 @@ module pte_jacobian
   end
 
   // ga and gb
-  logic [1:0][15:0] gain_a;
-  logic [1:0][15:0] gain_b;
-  logic [1:0][31:0] gain_p;
-  logic             gain_valid;
-
-  assign gain_a = {fy, fx};
-  assign gain_b = {gys, gxs};
-
-  pte_mult_shared #(
-    .N(2),
-    .AW(16),
-    .BW(16),
-    .SIGNED_A(1'b0),
-    .SIGNED_B(1'b1),
-    .STAGES(1)
-  ) u_gain_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(grad_valid),
-    .a(gain_a),
-    .b(gain_b),
-    .out_valid(gain_valid),
-    .p(gain_p)
-  );
-
   logic signed [31:0] ga_full;
   logic signed [31:0] gb_full;
   logic signed [24:0] ga;
   logic signed [24:0] gb;
 
-  assign ga_full = signed'(gain_p[0]) + 32'sd32;
-  assign gb_full = signed'(gain_p[1]) + 32'sd32;
+  assign ga_full = signed'(small_p[3][31:0]) + 32'sd32;
+  assign gb_full = signed'(small_p[4][31:0]) + 32'sd32;
   assign ga = ga_full[30:6];
   assign gb = gb_full[30:6];
 

@@ -246,7 +246,6 @@ module pte_lane
     .xn(xn),
     .yn(yn),
     .iz(iz),
-    .grad_valid(sample_valid),
     .gxs(gxs),
     .gys(gys),
     .fx(fx),
