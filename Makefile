@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
+.PHONY: help mutants-top synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
 
 comma := ,
 empty :=
@@ -37,6 +37,7 @@ help:
 	@echo "eqcheck-lane             equivalence of the lane's synthesized netlist with the RTL"
 	@echo "eqcheck-lane-placed      the same for the placed netlist (LANE_PLACED_NETLIST)"
 	@echo "bench                    sign-off's design and bench checks on both levels"
+	@echo "mutants-top              sign-off's mutants over every module"
 	@echo "early                    sign-off's early checks on both levels"
 	@echo "ci                       the whole CI sequence"
 	@echo "signoff                  full sign-off of the lane, then the top"
@@ -61,13 +62,17 @@ bench-lane:
 bench-top:
 	signoff run signoff/pte_top.toml --only lock,design,bench --out $(BUILD)/signoff/pte_top.bench -j $(SIGNOFF_JOBS)
 
+# the top's draw covers every module, the lane's included
+mutants-top:
+	signoff run signoff/pte_top.toml --only mutants --out $(BUILD)/signoff/pte_top.mutants -j $(SIGNOFF_JOBS)
+
 early: early-lane early-top
 
 early-lane: $$(LANE_PLACED_DEF)
 	signoff run signoff/pte_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/pte_lane.early -j $(SIGNOFF_JOBS)
 
-# the top is judged on its synthesized netlist until it is placed
-early-top: $(TOP_SYNTH_NETLIST)
+# the top is judged on its synthesized netlist until it is placed, with the lane's timing views
+early-top: $(TOP_SYNTH_NETLIST) views-lane
 	signoff run signoff/pte_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/pte_top.early -j $(SIGNOFF_JOBS)
 
 # the layout's final files are not made by these rules yet, so the run judges whatever the build holds
@@ -77,7 +82,7 @@ signoff: $(LANE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
-CI_STEPS := bench-lane bench-top $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
+CI_STEPS := bench-lane bench-top mutants-top $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
 
 ci:
 	@passed=0; failed=0; \
