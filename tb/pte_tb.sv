@@ -194,7 +194,10 @@ module pte_tb;
   longint core_rise = NEVER;
   longint axi_fall = 0;
   longint axi_rise = NEVER;
-  bit x_checks = 1'b0;
+
+  // the state before the first reset acts is random, so no output is judged until then
+  bit core_judged = 1'b0;
+  bit axi_judged = 1'b0;
 
   // bench controls
   int ready_mode = READY_HIGH;
@@ -310,13 +313,14 @@ module pte_tb;
 
   // clk domain monitor
   always @(posedge clk) begin
-    if (!finished) begin
-      if (cycle >= WATCHDOG_CYCLES)
-        fail($sformatf("watchdog: %0d cycles", cycle));
+    if (cycle >= WATCHDOG_CYCLES && !finished)
+      fail($sformatf("watchdog: %0d cycles", cycle));
+    if (in_core_reset(cycle + 1)) core_judged = 1'b1;
 
-      if (x_checks && $isunknown({result_valid, fill_ready, point_ready}))
+    if (!finished && core_judged) begin
+      if ($isunknown({result_valid, fill_ready, point_ready}))
         fail("result_valid, fill_ready or point_ready is unknown after reset");
-      if (x_checks && result_valid === 1'b1 && $isunknown(result_data))
+      if (result_valid === 1'b1 && $isunknown(result_data))
         fail("result_data is unknown while result_valid is 1");
 
       if (in_core_reset(cycle + 1) && (result_valid || fill_ready || point_ready))
@@ -364,12 +368,14 @@ module pte_tb;
   logic [33:0] held_read;
 
   always @(posedge axi_clk) begin
-    if (!finished) begin
-      if (x_checks && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+    if (in_axi_reset(cycle + 1)) axi_judged = 1'b1;
+
+    if (!finished && axi_judged) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("an AXI ready or valid output is unknown after reset");
-      if (x_checks && s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp))
+      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp))
         fail("s_axi_bresp is unknown while s_axi_bvalid is 1");
-      if (x_checks && s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))
+      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))
         fail("s_axi_rdata or s_axi_rresp is unknown while s_axi_rvalid is 1");
 
       if (in_axi_reset(cycle + 1) &&
@@ -709,7 +715,6 @@ module pte_tb;
     foreach (lane_count[lane]) lane_count[lane] = 0;
     reset_shadow();
     clk_wait(5);
-    x_checks = 1'b1;
     axi_wait(6);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
