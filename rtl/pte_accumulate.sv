@@ -150,6 +150,7 @@ module pte_accumulate
   ) u_weight_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(|jac_phase),
     .a(weight_a),
     .b(weight_b),
@@ -242,6 +243,7 @@ module pte_accumulate
     ) u_hessian_mult (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(|hessian_phase[LENGTH-1:0]),
       .a(hessian_a),
       .b(hessian_b),
@@ -290,6 +292,7 @@ module pte_accumulate
   ) u_gradient_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(|gradient_phase),
     .a(gradient_a),
     .b(gradient_b),
@@ -330,6 +333,7 @@ module pte_accumulate
     ) u_energy_mult (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(take),
       .a(energy_a),
       .b(energy_b),

@@ -101,6 +101,7 @@ module pte_jacobian
   ) u_small_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(stage[0]),
     .a(small_a),
     .b(small_b),
@@ -219,6 +220,7 @@ module pte_jacobian
     ) u_cross_mult (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(|mark[CROSS_STEPS-1:0]),
       .a(cross_a[m]),
       .b(cross_b[m]),
@@ -279,6 +281,7 @@ module pte_jacobian
   ) u_tilt_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(mark[pair_done(1)]),
     .a(tilt_a),
     .b(tilt_b),

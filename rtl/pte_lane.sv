@@ -116,6 +116,7 @@ module pte_lane
   pte_project u_project (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(point_valid),
     .kx(point[15:0]),
     .ky(point[31:16]),

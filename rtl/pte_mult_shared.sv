@@ -8,6 +8,7 @@ module pte_mult_shared #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic [N-1:0][AW-1:0]        a,
   input  logic [N-1:0][BW-1:0]        b,
@@ -86,12 +87,19 @@ module pte_mult_shared #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid | running) begin
-      a_reg <= a_sel;
-      b_reg <= b_sel;
-      op_phase <= phase_sel;
-    end
+  logic operand_clk;
+
+  pte_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(in_valid | running),
+    .test_enable(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    a_reg <= a_sel;
+    b_reg <= b_sel;
+    op_phase <= phase_sel;
   end
 
   // multipliers
@@ -120,6 +128,14 @@ module pte_mult_shared #(
 
     logic          mid_valid;
     logic [PW-1:0] mid_phase;
+    logic          mid_clk;
+
+    pte_clock_gate u_mid_gate (
+      .clk(clk),
+      .enable(op_valid),
+      .test_enable(scan_en),
+      .gclk(mid_clk)
+    );
 
     for (genvar m = 0; m < UNITS; m++) begin : g_unit
       logic signed [AW:0]         a_ext;
@@ -138,11 +154,9 @@ module pte_mult_shared #(
       assign low_full = a_ext * b_low;
       assign high_full = a_ext * b_high;
 
-      always_ff @(posedge clk) begin
-        if (op_valid) begin
-          low_reg <= low_full;
-          high_reg <= high_full;
-        end
+      always_ff @(posedge mid_clk) begin
+        low_reg <= low_full;
+        high_reg <= high_full;
       end
 
       // b_low is never negative, so the low part takes the sign of a
@@ -159,23 +173,34 @@ module pte_mult_shared #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (op_valid) begin
-        mid_phase <= op_phase;
-      end
+    always_ff @(posedge mid_clk) begin
+      mid_phase <= op_phase;
     end
 
     assign product_valid = mid_valid;
     assign product_phase = mid_phase;
   end
 
-  // result registers
-  for (genvar i = 0; i < N; i++) begin : g_result
-    always_ff @(posedge clk) begin
-      if (product_valid && product_phase == PW'(i / UNITS)) begin
-        p[i] <= product[i % UNITS];
-      end
+  // result registers, one gate a phase
+  for (genvar k = 0; k < PHASES; k++) begin : g_result
+    localparam int FIRST = k * UNITS;
+    localparam int LAST = FIRST + UNITS < N ? FIRST + UNITS - 1 : N - 1;
+
+    logic                         result_clk;
+    logic [LAST:FIRST][PRODW-1:0] result;
+
+    pte_clock_gate u_result_gate (
+      .clk(clk),
+      .enable(product_valid && product_phase == PW'(k)),
+      .test_enable(scan_en),
+      .gclk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result <= product[LAST-FIRST:0];
     end
+
+    assign p[LAST:FIRST] = result;
   end
 
   always_ff @(posedge clk) begin

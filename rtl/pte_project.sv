@@ -1,6 +1,7 @@
 module pte_project (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [15:0]              kx,
   input  logic [15:0]              ky,
@@ -67,6 +68,7 @@ module pte_project (
   ) u_rot_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .a(rot_a),
     .b(rot_b),
@@ -91,6 +93,7 @@ module pte_project (
   ) u_trans_mult (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .a(trans_a),
     .b(trans),

@@ -31,6 +31,7 @@ module mult_shared_tb #(
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .a(a),
     .b(b),

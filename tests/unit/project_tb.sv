@@ -24,6 +24,7 @@ module project_tb;
   pte_project dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .kx(kx),
     .ky(ky),

@@ -9,6 +9,14 @@ THREADS=${THREADS:-2}
 PACKAGE=${PACKAGE:-rtl/pte_pkg.sv}
 mkdir -p "$BUILD"
 
+# the clock gates simulate with the kit's own cell model
+CELLS=${FLOW_HOME:?FLOW_HOME must name the installed flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$CELLS" ]; then
+  echo "missing $CELLS"
+  exit 1
+fi
+GATE=(rtl/pte_clock_gate.sv "$CELLS")
+
 passed=0
 failed=0
 
@@ -26,8 +34,8 @@ build() {
   local name=$1 top=$2
   shift 2
   rm -rf "$BUILD/$name"
-  "$VERILATOR" --binary --timing -j "$THREADS" --top-module "$top" --Mdir "$BUILD/$name" \
-    -o "$top" "$@" > "$BUILD/$name.build.log" 2>&1
+  "$VERILATOR" --binary --timing -j "$THREADS" --timescale 1ns/1ps -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
+    --top-module "$top" --Mdir "$BUILD/$name" -o "$top" "$@" > "$BUILD/$name.build.log" 2>&1
 }
 
 run() {
@@ -61,16 +69,16 @@ index=0
 for shape in "${pool_shapes[@]}"; do
   name=mult_shared_$index
   # shellcheck disable=SC2086
-  build "$name" mult_shared_tb $shape "$PACKAGE" rtl/pte_mult_shared.sv tests/unit/mult_shared_tb.sv \
+  build "$name" mult_shared_tb $shape "$PACKAGE" rtl/pte_mult_shared.sv "${GATE[@]}" tests/unit/mult_shared_tb.sv \
     && run "$name" mult_shared_tb
   record $? "pool $shape"
   index=$((index + 1))
 done
 
 # projection and perspective
-build project project_tb "$PACKAGE" rtl/pte_mult_shared.sv rtl/pte_project.sv tests/unit/project_tb.sv
+build project project_tb "$PACKAGE" rtl/pte_mult_shared.sv "${GATE[@]}" rtl/pte_project.sv tests/unit/project_tb.sv
 record $? "projection build"
-build perspective perspective_tb "$PACKAGE" rtl/pte_perspective.sv tests/unit/perspective_tb.sv
+build perspective perspective_tb "$PACKAGE" "${GATE[@]}" rtl/pte_perspective.sv tests/unit/perspective_tb.sv
 record $? "perspective build"
 for set in cases random; do
   run project project_tb "+vectors=$BUILD/project_$set.vec"
