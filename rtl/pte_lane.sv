@@ -150,6 +150,7 @@ module pte_lane
   pte_perspective u_perspective (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(project_valid),
     .qx(qx),
     .qy(qy),

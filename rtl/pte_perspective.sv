@@ -1,6 +1,7 @@
 module pte_perspective (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [25:0] qx,
   input  logic signed [25:0] qy,
@@ -87,17 +88,23 @@ module pte_perspective (
   logic [5:0]         pw_hold;
   logic               deep_hold;
   logic [4:0]         n_hold;
+  logic               capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      qx_hold <= qx;
-      qy_hold <= qy;
-      rho_hold <= rho;
-      iref_hold <= iref;
-      pw_hold <= pw;
-      deep_hold <= deep;
-      n_hold <= deep ? lead : 5'd17;
-    end
+  pte_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(stage[0]),
+    .test_enable(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    qx_hold <= qx;
+    qy_hold <= qy;
+    rho_hold <= rho;
+    iref_hold <= iref;
+    pw_hold <= pw;
+    deep_hold <= deep;
+    n_hold <= deep ? lead : 5'd17;
   end
 
   // reciprocal, one multiplier for m * T and then T * e
@@ -105,28 +112,44 @@ module pte_perspective (
   logic [14:0] seed;
   logic [31:0] recip_product;
   logic [32:0] error_full;
+  logic        operand_clk;
+  logic        seed_clk;
+  logic        recip_clk;
 
   assign error_full = 33'h1_0000_0000 - 33'(recip_product);
 
-  always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      recip_operand <= deep ? mant : 16'h8000;
-    end else if (stage[3]) begin
-      recip_operand <= error_full[31:16];
-    end
+  pte_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(stage[0] | stage[3]),
+    .test_enable(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    recip_operand <= stage[0] ? (deep ? mant : 16'h8000) : error_full[31:16];
   end
 
   // every seed lies between 2^15 and 2^16, so bit 15 is not stored
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      seed <= SEED[recip_operand[14:8]][14:0];
-    end
+  pte_clock_gate u_seed_gate (
+    .clk(clk),
+    .enable(stage[1]),
+    .test_enable(scan_en),
+    .gclk(seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= SEED[recip_operand[14:8]][14:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[2] | stage[4]) begin
-      recip_product <= recip_operand * {1'b1, seed};
-    end
+  pte_clock_gate u_recip_gate (
+    .clk(clk),
+    .enable(stage[2] | stage[4]),
+    .test_enable(scan_en),
+    .gclk(recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
+    recip_product <= recip_operand * {1'b1, seed};
   end
 
   // r stays below 2^16 for every m, so bit 31 of T * e is never set
@@ -142,17 +165,32 @@ module pte_perspective (
   logic [15:0] rho_late;
   logic [9:0]  iref_late;
   logic [5:0]  pw_late;
+  logic        shift_clk;
+  logic        late_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      n_late <= n_hold;
-    end
-    if (stage[5]) begin
-      deep_late <= deep_hold;
-      rho_late <= rho_hold;
-      iref_late <= iref_hold;
-      pw_late <= pw_hold;
-    end
+  pte_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(stage[4]),
+    .test_enable(scan_en),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    n_late <= n_hold;
+  end
+
+  pte_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(stage[5]),
+    .test_enable(scan_en),
+    .gclk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    deep_late <= deep_hold;
+    rho_late <= rho_hold;
+    iref_late <= iref_hold;
+    pw_late <= pw_hold;
   end
 
   // q_x, q_y and rho times r on one two-stage multiplier
@@ -164,6 +202,8 @@ module pte_perspective (
   logic signed [34:0] part_low;
   logic signed [33:0] part_high;
   logic signed [41:0] wide_product;
+  logic               part_clk;
+  logic               wide_clk;
 
   always_comb begin
     if (stage[5]) begin
@@ -180,17 +220,27 @@ module pte_perspective (
   assign recip_low = $signed({1'b0, recip[7:0]});
   assign recip_high = $signed({1'b0, recip[15:8]});
 
-  always_ff @(posedge clk) begin
-    if (stage[5] | stage[6] | stage[7]) begin
-      part_low <= wide_a * recip_low + round_bit;
-      part_high <= wide_a * recip_high;
-    end
+  pte_clock_gate u_part_gate (
+    .clk(clk),
+    .enable(stage[5] | stage[6] | stage[7]),
+    .test_enable(scan_en),
+    .gclk(part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_low <= wide_a * recip_low + round_bit;
+    part_high <= wide_a * recip_high;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[6] | stage[7] | stage[8]) begin
-      wide_product <= 42'(part_low) + (42'(part_high) <<< 8);
-    end
+  pte_clock_gate u_wide_gate (
+    .clk(clk),
+    .enable(stage[6] | stage[7] | stage[8]),
+    .test_enable(scan_en),
+    .gclk(wide_clk)
+  );
+
+  always_ff @(posedge wide_clk) begin
+    wide_product <= 42'(part_low) + (42'(part_high) <<< 8);
   end
 
   // scale and saturate xn, yn, iz
@@ -221,38 +271,74 @@ module pte_perspective (
   logic               over_x;
   logic               over_y;
   logic               over_z;
+  logic               xn_clk;
+  logic               yn_clk;
+  logic               iz_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      xn_hold <= scaled_sat;
-      over_x <= scaled_high | scaled_low;
-    end
-    if (stage[8]) begin
-      yn_hold <= scaled_sat;
-      over_y <= scaled_high | scaled_low;
-    end
-    if (stage[9]) begin
-      iz_hold <= scaled_sat;
-      over_z <= scaled_high;
-    end
+  pte_clock_gate u_xn_gate (
+    .clk(clk),
+    .enable(stage[7]),
+    .test_enable(scan_en),
+    .gclk(xn_clk)
+  );
+
+  always_ff @(posedge xn_clk) begin
+    xn_hold <= scaled_sat;
+    over_x <= scaled_high | scaled_low;
+  end
+
+  pte_clock_gate u_yn_gate (
+    .clk(clk),
+    .enable(stage[8]),
+    .test_enable(scan_en),
+    .gclk(yn_clk)
+  );
+
+  always_ff @(posedge yn_clk) begin
+    yn_hold <= scaled_sat;
+    over_y <= scaled_high | scaled_low;
+  end
+
+  pte_clock_gate u_iz_gate (
+    .clk(clk),
+    .enable(stage[9]),
+    .test_enable(scan_en),
+    .gclk(iz_clk)
+  );
+
+  always_ff @(posedge iz_clk) begin
+    iz_hold <= scaled_sat;
+    over_z <= scaled_high;
   end
 
   // focal length times xn and yn
   logic [15:0]        focal;
   logic signed [15:0] normal;
   logic signed [32:0] focal_product;
+  logic               focal_clk;
+  logic               focal_product_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage[7] | stage[8]) begin
-      focal <= stage[7] ? fx : fy;
-      normal <= scaled_sat;
-    end
+  pte_clock_gate u_focal_gate (
+    .clk(clk),
+    .enable(stage[7] | stage[8]),
+    .test_enable(scan_en),
+    .gclk(focal_clk)
+  );
+
+  always_ff @(posedge focal_clk) begin
+    focal <= stage[7] ? fx : fy;
+    normal <= scaled_sat;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[8] | stage[9]) begin
-      focal_product <= $signed({1'b0, focal}) * normal;
-    end
+  pte_clock_gate u_focal_product_gate (
+    .clk(clk),
+    .enable(stage[8] | stage[9]),
+    .test_enable(scan_en),
+    .gclk(focal_product_clk)
+  );
+
+  always_ff @(posedge focal_product_clk) begin
+    focal_product <= $signed({1'b0, focal}) * normal;
   end
 
   // pixel coordinates
@@ -265,6 +351,8 @@ module pte_perspective (
   logic [15:0]        v;
   logic               over_u;
   logic               over_v;
+  logic               u_clk;
+  logic               v_clk;
 
   assign centre = stage[9] ? cx : cy;
   assign pixel_sum = 34'(focal_product) + (34'(centre) <<< 12) + 34'sd8192;
@@ -272,15 +360,28 @@ module pte_perspective (
   assign pixel_over = pixel > 20'sd32767 || pixel < -20'sd32768;
   assign pixel_sat = pixel > 20'sd32767 ? 16'h7fff : pixel < -20'sd32768 ? 16'h8000 : pixel[15:0];
 
-  always_ff @(posedge clk) begin
-    if (stage[9]) begin
-      u <= pixel_sat;
-      over_u <= pixel_over;
-    end
-    if (stage[10]) begin
-      v <= pixel_sat;
-      over_v <= pixel_over;
-    end
+  pte_clock_gate u_u_gate (
+    .clk(clk),
+    .enable(stage[9]),
+    .test_enable(scan_en),
+    .gclk(u_clk)
+  );
+
+  always_ff @(posedge u_clk) begin
+    u <= pixel_sat;
+    over_u <= pixel_over;
+  end
+
+  pte_clock_gate u_v_gate (
+    .clk(clk),
+    .enable(stage[10]),
+    .test_enable(scan_en),
+    .gclk(v_clk)
+  );
+
+  always_ff @(posedge v_clk) begin
+    v <= pixel_sat;
+    over_v <= pixel_over;
   end
 
   // tile column, band row and validity
@@ -289,6 +390,7 @@ module pte_perspective (
   logic signed [12:0] band_row;
   logic               column_ok;
   logic               band_ok;
+  logic               out_clk;
 
   assign column = $signed(u[15:4]);
   assign band_base = 7'(lane_id) * 7'd15;
@@ -296,19 +398,24 @@ module pte_perspective (
   assign column_ok = column >= 12'sd0 && column <= 12'sd254;
   assign band_ok = band_row >= 13'sd0 && band_row <= 13'sd14;
 
-  always_ff @(posedge clk) begin
-    if (stage[LAST]) begin
-      point_ok <= deep_late & ~(over_x | over_y | over_z | over_u | over_v) & column_ok & band_ok;
-      xn <= xn_hold;
-      yn <= yn_hold;
-      iz <= iz_hold;
-      col <= u[11:4];
-      lrow <= band_row[3:0];
-      ax <= u[3:0];
-      ay <= v[3:0];
-      iref_out <= iref_late;
-      pw_out <= pw_late;
-    end
+  pte_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(stage[LAST]),
+    .test_enable(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    point_ok <= deep_late & ~(over_x | over_y | over_z | over_u | over_v) & column_ok & band_ok;
+    xn <= xn_hold;
+    yn <= yn_hold;
+    iz <= iz_hold;
+    col <= u[11:4];
+    lrow <= band_row[3:0];
+    ax <= u[3:0];
+    ay <= v[3:0];
+    iref_out <= iref_late;
+    pw_out <= pw_late;
   end
 
 endmodule

@@ -25,15 +25,21 @@ module pte_project (
   logic [15:0] rho_hold;
   logic [9:0]  iref_hold;
   logic [5:0]  pw_hold;
+  logic        hold_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      kx_hold <= kx;
-      ky_hold <= ky;
-      rho_hold <= rho;
-      iref_hold <= iref;
-      pw_hold <= pw;
-    end
+  pte_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    kx_hold <= kx;
+    ky_hold <= ky;
+    rho_hold <= rho;
+    iref_hold <= iref;
+    pw_hold <= pw;
   end
 
   // the pools read phase 0 in the in_valid cycle and the held copy after it
@@ -119,22 +125,35 @@ module pte_project (
     assign q_next[j] = acc[35:10];
   end
 
-  always_ff @(posedge clk) begin
-    if (rot_valid) begin
-      qx <= q_next[0];
-      qy <= q_next[1];
-      qz <= q_next[2];
-    end
+  logic sum_clk;
+  logic field_clk;
+
+  pte_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(rot_valid),
+    .test_enable(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    qx <= q_next[0];
+    qy <= q_next[1];
+    qz <= q_next[2];
   end
 
   // the point fields leave the hold early, because at an interval of 6 the
   // next point replaces them before the row sums are done
-  always_ff @(posedge clk) begin
-    if (trans_valid) begin
-      rho_out <= rho_hold;
-      iref_out <= iref_hold;
-      pw_out <= pw_hold;
-    end
+  pte_clock_gate u_field_gate (
+    .clk(clk),
+    .enable(trans_valid),
+    .test_enable(scan_en),
+    .gclk(field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    rho_out <= rho_hold;
+    iref_out <= iref_hold;
+    pw_out <= pw_hold;
   end
 
   always_ff @(posedge clk) begin

@@ -33,6 +33,7 @@ module perspective_tb;
   pte_perspective dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .qx(qx),
     .qy(qy),
