@@ -226,6 +226,16 @@ def write_case(out, name, tiles, points, poses):
     return results
 
 
+def write_lane_sums(out, name, tile, points, pose):
+    """Write each lane's 29 sums of the first iteration, for runs that load one lane at a time."""
+    engine = pm.Engine()
+    engine.load_tile(tile)
+    for lane, word in points:
+        engine.push_point(lane, word)
+    sums = engine.lane_sums(pm.pack_pose(pose))
+    write_hex(os.path.join(out, name, "lanes.hex"), 12, [word for words in sums for word in words])
+
+
 # workload
 
 INTRINSICS = dict(fx=320.5, fy=318.25, cx=127.5, cy=89.25)
@@ -693,11 +703,100 @@ def edges_points(tile, poses):
     return points, checks
 
 
+# saturated xn, yn and iz that would otherwise land in the band, in every lane
+# with the identity rotation and t = (0, 0, -0.25 m) the scaled depth is 1 - rho / 4, and a focal
+# length of 3.75 px puts a saturated xn or yn 30 px from the principal point, inside the tile
+
+FLAT_ROTATION = ((1.0, 0.0, 0.0), (0.0, 1.0, 0.0), (0.0, 0.0, 1.0))
+FLAT_TRANSLATION = (0.0, 0.0, -0.25)
+FLAT_FOCAL = 3.75
+FLAT_CX = 127.5
+FLAT_CYS = (37.0, 52.0, 67.0, 82.0)
+FLAT_PARAMS = dict(huber=10.0, min_depth=0.1, j_shift=4)
+FLAT_RHO = 3.0
+DEEP_RHO = 3.5
+
+
+def flat_poses():
+    return [make_pose(FLAT_ROTATION, FLAT_TRANSLATION, fx=FLAT_FOCAL, fy=FLAT_FOCAL, cx=FLAT_CX,
+                      cy=cy, **FLAT_PARAMS) for cy in FLAT_CYS]
+
+
+def saturation_points(tile, poses, first_iteration):
+    rng = random.Random(6121)
+    engine = pm.Engine()
+    engine.load_tile(tile)
+    points = []
+    checks = []
+
+    def in_band(t):
+        return 0 <= t["col"] <= 254 and 0 <= t["lrow"] <= 14
+
+    def only_flag(flag):
+        others = [name for name in ("ox", "oy", "oz", "ou", "ov") if name != flag]
+        return lambda t: (t[flag] == 1 and t["deep"] and in_band(t) and not t["valid"]
+                          and not any(t[name] for name in others))
+
+    def add(lane, pose, kx, ky, rho, label, check):
+        # a step or two of the ray may be needed to keep the rounding inside the band
+        for dk in (0, 1, -1, 2, -2):
+            for dj in (0, 1, -1, 2, -2):
+                word = pm.pack_point(kx + dk, ky + dj, rho, rng.randint(0, INTENSITY_MAX),
+                                     rng.randint(1, 63))
+                t = pm.trace_point(engine.images[lane], word, poses[pose])
+                if check(t):
+                    points.append((lane, word))
+                    checks.append((len(points) - 1, first_iteration + pose, label, check))
+                    return
+        raise RuntimeError("no %s point on lane %d" % (label, lane))
+
+    def ray(pixel, centre, scaled_depth):
+        return fixed((pixel - centre) / FLAT_FOCAL * scaled_depth, 13)
+
+    # the pose whose unsaturated rows reach furthest into the lane's band
+    def pose_for(lane):
+        for pose, cy in enumerate(FLAT_CYS):
+            row = min(max(int(cy), pm.BAND_STEP * lane + 1), pm.BAND_STEP * lane + 13)
+            if abs(row - cy) <= 27:
+                return pose, row
+        raise RuntimeError("no flat pose reaches lane %d" % lane)
+
+    flat_depth = 1.0 - FLAT_RHO / 4.0
+    deep_depth = 1.0 - DEEP_RHO / 4.0
+    for lane in range(pm.LANES):
+        pose, row = pose_for(lane)
+        cy = FLAT_CYS[pose]
+        sign = 1 if lane % 2 else -1
+
+        # xn beyond 8, yn inside the band
+        ky = ray(row + rng.uniform(0.1, 0.9), cy, flat_depth)
+        add(lane, pose, sign * fixed(3.0, 13), ky, fixed(FLAT_RHO, 13), "ox", only_flag("ox"))
+
+        # iz beyond 16, xn and yn inside the band
+        col = rng.uniform(100.0, 150.0)
+        add(lane, pose, ray(col, FLAT_CX, deep_depth), ray(row + rng.uniform(0.1, 0.9), cy, deep_depth),
+            fixed(DEEP_RHO, 13), "oz", only_flag("oz"))
+
+    # yn beyond 8 lands on row cy + 30 or cy - 30, the middle of one band each
+    for pose, cy in enumerate(FLAT_CYS):
+        for sign in (1, -1):
+            lane = (int(cy) + sign * 30) // pm.BAND_STEP
+            col = rng.uniform(100.0, 155.0)
+            add(lane, pose, ray(col, FLAT_CX, flat_depth), sign * fixed(3.0, 13), fixed(FLAT_RHO, 13),
+                "oy", only_flag("oy"))
+    return points, checks
+
+
 def build_edges():
     tile = edges_tile()
     poses = [make_pose(*EDGES_POSE, **EDGES_INTRINSICS, **params) for params in EDGES_PARAMS[:2]]
     poses.append(make_pose(*NEAR_POSE, **NEAR_INTRINSICS, **EDGES_PARAMS[2]))
     points, checks = edges_points(tile, poses)
+    flat_points, flat_checks = saturation_points(tile, flat_poses(), len(poses) + 1)
+    checks += [(len(points) + index, iteration, label, check)
+               for index, iteration, label, check in flat_checks]
+    points += flat_points
+    poses += flat_poses()
 
     # every target must land as intended, or the case is not written
     engine = pm.Engine()
@@ -794,6 +893,7 @@ def main(argv=None):
     if "small" in args.cases:
         small_points = build_small(tile, points, poses[0])
         write_case(args.out, "small", [tile], small_points, poses[:1])
+        write_lane_sums(args.out, "small", tile, small_points, poses[0])
         report("small", [tile], small_points, poses[:1])
     if "edges" in args.cases:
         edge_tile, edge_points_list, edge_poses = build_edges()
