@@ -59,7 +59,8 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overflow",
-      "+test=posequeue"
+      "+test=posequeue",
+      "+test=lanes"
     ]
   },
   "spec": "doc/microarchitecture.rst",

@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overflow",
-      "+test=posequeue"
+      "+test=posequeue",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -443,6 +443,15 @@ class Case:
         if len(self.poses) != self.iterations or len(self.expect) != self.iterations:
             raise ValueError("poses.hex or expect.hex does not match the iteration count")
 
+        # optional: every lane's own sums in the first iteration
+        self.lane_sums = None
+        lanes_path = os.path.join(directory, "lanes.hex")
+        if os.path.exists(lanes_path):
+            sums = read_hex(lanes_path)
+            if len(sums) != LANES * RESULT_WORDS:
+                raise ValueError("lanes.hex holds %d sums, not %d" % (len(sums), LANES * RESULT_WORDS))
+            self.lane_sums = [sums[k:k + RESULT_WORDS] for k in range(0, len(sums), RESULT_WORDS)]
+
     def engine_at(self, iteration):
         """Engine state just before the given iteration (numbered from 1)."""
         if not 1 <= iteration <= self.iterations:
@@ -499,6 +508,14 @@ def command_check(args):
                 failures += 1
                 print("iteration %d word %d (%s): model %016x, expect.hex %016x"
                       % (iteration, index, WORD_NAMES[index], value, expected))
+    if case.lane_sums is not None:
+        model_sums = case.engine_at(1).lane_sums(case.poses[0])
+        for lane, (got, want) in enumerate(zip(model_sums, case.lane_sums)):
+            for index, (value, expected) in enumerate(zip(got, want)):
+                if value != expected:
+                    failures += 1
+                    print("lane %d word %d (%s): model %012x, lanes.hex %012x"
+                          % (lane, index, WORD_NAMES[index], value, expected))
     print("%s: %d iterations, %d mismatches" % (args.case, case.iterations, failures))
     return 1 if failures else 0
 

@@ -18,6 +18,12 @@ module pte_tb;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // an iteration source from this value on is one lane's own sums; -1 is an iteration with no points
+  localparam int LANE_SOURCE = 1000;
+
+  // the start, the pose broadcast, the lane pipeline and the drain
+  localparam int ITERATION_OVERHEAD = 104;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -158,6 +164,7 @@ module pte_tb;
   logic [67:0] point_words [MAX_POINTS];
   logic [15:0] pose_words [MAX_ITERATIONS * POSE_FIELDS];
   logic [63:0] expect_words [MAX_ITERATIONS * WORDS];
+  logic [47:0] lane_words [LANES * WORDS];
   int case_lane_points [LANES];
 
   // model of the block
@@ -186,7 +193,7 @@ module pte_tb;
   int point_transfers = 0;
   int points_discarded = 0;
   int hold_cycles = 0;
-  longint first_iteration_cycles = -1;
+  longint iteration_cycles [$];
   longint last_write_edge = 0;
 
   // reset windows in clk edge numbers
@@ -274,20 +281,29 @@ module pte_tb;
   // to the edge that transfers the 29th word
   task automatic result_taken(input logic [63:0] data, input longint edge_index);
     logic [63:0] want;
+    string source;
 
     if (pending_source.size() == 0) begin
       fail($sformatf("result word 0x%0h at time %0t with no start outstanding", data, $time));
       return;
     end
-    want = pending_source[0] < 0 ? 64'd0 : expect_words[pending_source[0] * WORDS + head_words];
+    if (pending_source[0] < 0) begin
+      want = 64'd0;
+      source = "no points";
+    end else if (pending_source[0] >= LANE_SOURCE) begin
+      want = 64'($signed(lane_words[(pending_source[0] - LANE_SOURCE) * WORDS + head_words]));
+      source = $sformatf("lane %0d alone", pending_source[0] - LANE_SOURCE);
+    end else begin
+      want = expect_words[pending_source[0] * WORDS + head_words];
+      source = $sformatf("pose %0d", pending_source[0]);
+    end
     if (data !== want)
       fail($sformatf("iteration %0d (%s) word %0d is 0x%016h, expected 0x%016h (time %0t)",
-                     iterations_checked, pending_source[0] < 0 ? "no points" : $sformatf("pose %0d", pending_source[0]),
-                     head_words, data, want, $time));
+                     iterations_checked, source, head_words, data, want, $time));
     head_words++;
     words_checked++;
     if (head_words == WORDS) begin
-      if (first_iteration_cycles < 0) first_iteration_cycles = edge_index - pending_start[0];
+      iteration_cycles.push_back(edge_index - pending_start[0]);
       void'(pending_source.pop_front());
       void'(pending_start.pop_front());
       if (confirmed > 0) confirmed--;
@@ -785,6 +801,16 @@ module pte_tb;
       fail($sformatf("%s/expect.hex holds more than %0d iterations", name, iteration_total));
   endtask
 
+  task automatic load_lane_sums();
+    string path;
+    path = {"tests/cases/", case_name, "/lanes.hex"};
+    require_file(path);
+    foreach (lane_words[index]) lane_words[index] = 48'h5555_5555_5555;
+    $readmemh(path, lane_words);
+    if (lane_words[LANES * WORDS - 1] === 48'h5555_5555_5555)
+      fail($sformatf("%s does not hold %0d sums", path, LANES * WORDS));
+  endtask
+
   // registers right after a reset
   task automatic check_reset_values();
     logic [31:0] value;
@@ -862,10 +888,11 @@ module pte_tb;
     write_pose(2);
     start(2);
     wait_drain("after three iterations");
-    if (first_iteration_cycles < 512 * point_interval)
-      fail($sformatf("first iteration took %0d cycles, less than 512 points at interval %0d",
-                     first_iteration_cycles, point_interval));
-    $display("FIGURE iteration_cycles %0d", first_iteration_cycles);
+    if (iteration_cycles[0] < 512 * point_interval ||
+        iteration_cycles[0] > 512 * point_interval + ITERATION_OVERHEAD)
+      fail($sformatf("first iteration took %0d cycles, not 512 points at interval %0d and at most %0d more",
+                     iteration_cycles[0], point_interval, ITERATION_OVERHEAD));
+    $display("FIGURE iteration_cycles %0d", iteration_cycles[0]);
     $display("FIGURE point_interval %0d", point_interval);
   endtask
 
@@ -1180,6 +1207,32 @@ module pte_tb;
     check_quiet("after CLEAR_POINTS");
   endtask
 
+  // the lanes are identical and every unit has a fixed latency, so an iteration takes the same cycles
+  // whichever lane holds the points
+  task automatic run_lanes();
+    longint together;
+    load_case("small");
+    load_lane_sums();
+    foreach (case_lane_points[lane])
+      if (case_lane_points[lane] != case_lane_points[0]) fail("the small case holds unequal lanes");
+    load_all(0, 0);
+    start(0);
+    wait_drain("with every lane loaded");
+    together = iteration_cycles[0];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      control(CLEAR_POINTS, EXPECT_OKAY);
+      clk_wait();
+      for (int index = 0; index < point_total; index++)
+        if (point_words[index][66:64] == 3'(lane)) send_point(3'(lane), point_words[index][63:0]);
+      start(LANE_SOURCE + lane);
+      wait_drain($sformatf("with lane %0d alone", lane));
+      if (iteration_cycles[lane + 1] != together)
+        fail($sformatf("the iteration with lane %0d alone took %0d cycles, with every lane %0d", lane,
+                       iteration_cycles[lane + 1], together));
+    end
+  endtask
+
   task automatic run_posequeue();
     load_case("edges");
     if (iteration_total < 3) fail("the edges case needs three poses");
@@ -1229,6 +1282,7 @@ module pte_tb;
       "busy": run_busy();
       "overflow": run_overflow();
       "posequeue": run_posequeue();
+      "lanes": run_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -7,7 +7,7 @@ cd "$root"
 build=${BENCH_BUILD:-build/bench/obj}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload starts resets complement edges maxsum backpressure busy overflow posequeue)
+  tests=(workload starts resets complement edges maxsum backpressure busy overflow posequeue lanes)
 fi
 
 # the package first, then the rest of the design and the memory models
