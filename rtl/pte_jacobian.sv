@@ -19,27 +19,48 @@ module pte_jacobian
 
   // cycles after geo_valid
   localparam int GRADIENT_DELAY = 4;
-  localparam int SQUARE_LATENCY = 5;
-  localparam int CROSS_START = GRADIENT_DELAY + 3;
+  localparam int SQUARE_READY = 5;
+  localparam int GAIN_READY = GRADIENT_DELAY + 2;
+  localparam int PRODUCT_LATENCY = 3;
   localparam int LATENCY = 16;
 
-  // cross word 2p + g is pair p of ga (g = 0) or gb (g = 1), taken at step
-  // w / CROSS_UNITS of multiplier w % CROSS_UNITS
+  // cross products: pair p of ga (g = 0) and gb (g = 1) fills slots
+  // slot(p, 0) and slot(p, 1), and slot q is taken at step q / CROSS_UNITS
+  // by multiplier q % CROSS_UNITS. Where the interval leaves a spare slot,
+  // the depth product of j2 takes it on a lone multiplier.
   localparam int CROSS_WORDS = 10;
-  localparam int CROSS_UNITS = (CROSS_WORDS + POINT_INTERVAL - 1) / POINT_INTERVAL;
-  localparam int CROSS_STEPS = (CROSS_WORDS + CROSS_UNITS - 1) / CROSS_UNITS;
-  localparam int PRODUCT_LATENCY = 3;
+  localparam bit TILT_SHARED = CROSS_WORDS < POINT_INTERVAL;
+  localparam int CROSS_SLOTS = CROSS_WORDS + int'(TILT_SHARED);
+  localparam int CROSS_UNITS = (CROSS_SLOTS + POINT_INTERVAL - 1) / POINT_INTERVAL;
+  localparam int CROSS_STEPS = (CROSS_SLOTS + CROSS_UNITS - 1) / CROSS_UNITS;
+  localparam int TILT_SLOT = 4;
 
-  // cycles after gain_valid
-  function automatic int pair_done(input int pair);
-    return PRODUCT_LATENCY + (2 * pair + 1) / CROSS_UNITS;
+  // a lone multiplier starts with a ga word as soon as ga is readable, and a
+  // pair of them waits a cycle for gb
+  localparam int CROSS_START = CROSS_UNITS == 1 ? GAIN_READY : GAIN_READY + 1;
+
+  // pair 1 goes first, so that its sum is ready for the depth product
+  function automatic int slot(input int pair, input int g);
+    case (pair)
+      0: return 2 + g;
+      1: return g;
+      default: return 2 * pair + int'(TILT_SHARED) + g;
+    endcase
   endfunction
 
-  localparam int TILT_DONE = pair_done(1) + PRODUCT_LATENCY;
-  localparam int STREAM = LATENCY - 1 - CROSS_START;
+  function automatic int slot_cycle(input int q);
+    return CROSS_START + q / CROSS_UNITS;
+  endfunction
 
-  // j0 .. j5 are read one a cycle from STREAM on, each after it is loaded
-  // and before the next point loads it again
+  function automatic int pair_done(input int pair);
+    return slot_cycle(slot(pair, 1)) + PRODUCT_LATENCY;
+  endfunction
+
+  localparam int TILT_START = TILT_SHARED ? slot_cycle(TILT_SLOT) : pair_done(1);
+  localparam int TILT_DONE = TILT_START + PRODUCT_LATENCY;
+
+  // j0 .. j5 are read one a cycle from LATENCY - 1 on, each after it is
+  // loaded and before the next point loads it again
   function automatic int term_done(input int term);
     case (term)
       0, 1: return pair_done(0);
@@ -48,45 +69,54 @@ module pte_jacobian
     endcase
   endfunction
 
-  function automatic bit stream_fits();
+  // ga of the next point lands one interval after this one, gb a cycle later
+  function automatic bit schedule_fits();
     for (int k = 0; k < 6; k++) begin
-      if (term_done(k) >= STREAM + k || term_done(k) + POINT_INTERVAL < STREAM + k) begin
+      if (term_done(k) >= LATENCY - 1 + k || term_done(k) + POINT_INTERVAL < LATENCY - 1 + k) begin
         return 1'b0;
       end
     end
-    return 1'b1;
+    for (int p = 0; p < 5; p++) begin
+      if (slot_cycle(slot(p, 0)) < GAIN_READY || slot_cycle(slot(p, 0)) >= GAIN_READY + POINT_INTERVAL
+          || slot_cycle(slot(p, 1)) <= GAIN_READY || slot_cycle(slot(p, 1)) > GAIN_READY + POINT_INTERVAL) begin
+        return 1'b0;
+      end
+    end
+    return TILT_START == pair_done(1) && (!TILT_SHARED || CROSS_UNITS == 1);
   endfunction
 
   // the geometry is held from here until its last product, and is loaded as
   // late as the perspective outputs allow
   localparam int GEOMETRY_LOAD = POINT_INTERVAL - 1 < CROSS_START - 1 ? POINT_INTERVAL - 1 : CROSS_START - 1;
-  localparam int GEOMETRY_LAST = CROSS_START + (CROSS_STEPS - 1 > pair_done(1) ? CROSS_STEPS - 1 : pair_done(1));
+  localparam int CROSS_LAST = CROSS_START + CROSS_STEPS - 1;
+  localparam int GEOMETRY_LAST = CROSS_LAST > TILT_START ? CROSS_LAST : TILT_START;
 
-  // ga of the next point lands one interval after this one, gb a cycle later
-  localparam int GA_LAST = (CROSS_WORDS - 2) / CROSS_UNITS;
-  localparam int GB_LAST = (CROSS_WORDS - 1) / CROSS_UNITS;
-
-  if (!stream_fits() || GEOMETRY_LOAD < SQUARE_LATENCY || GEOMETRY_LAST > GEOMETRY_LOAD + POINT_INTERVAL
-      || GA_LAST + 1 >= POINT_INTERVAL || GB_LAST >= POINT_INTERVAL) begin : g_interval_check
+  if (!schedule_fits() || GEOMETRY_LOAD < SQUARE_READY || GEOMETRY_LAST > GEOMETRY_LOAD + POINT_INTERVAL)
+  begin : g_interval_check
     $error("pte_jacobian: the product schedule does not fit POINT_INTERVAL %0d", POINT_INTERVAL);
   end
 
-  logic [GEOMETRY_LOAD-1:0] stage;
+  // marks counted from geo_valid
+  localparam int TRACK = LATENCY + 4;
+
+  logic [TRACK:1] track;
+  logic [TRACK:0] mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage <= '0;
+      track <= '0;
     end else begin
-      stage <= {stage[GEOMETRY_LOAD-2:0], geo_valid};
+      track <= mark[TRACK-1:0];
     end
   end
+
+  assign mark = {track, geo_valid};
 
   // squares, then the gains once the gradients arrive, on one multiplier
   // from the cycle after geo_valid
   logic [4:0][16:0] small_a;
   logic [4:0][15:0] small_b;
   logic [4:0][32:0] small_p;
-  logic             gain_valid;
 
   assign small_a = {{1'b0, fy}, {1'b0, fx}, 17'(xn), 17'(yn), 17'(xn)};
   assign small_b = {gys, gxs, yn, yn, xn};
@@ -102,10 +132,10 @@ module pte_jacobian
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .in_valid(stage[0]),
+    .in_valid(mark[1]),
     .a(small_a),
     .b(small_b),
-    .out_valid(gain_valid),
+    .out_valid(),
     .p(small_p)
   );
 
@@ -128,7 +158,7 @@ module pte_jacobian
 
   pte_clock_gate u_geometry_gate (
     .clk(clk),
-    .enable(stage[GEOMETRY_LOAD-1]),
+    .enable(mark[GEOMETRY_LOAD]),
     .test_enable(scan_en),
     .gclk(geometry_clk)
   );
@@ -166,53 +196,49 @@ module pte_jacobian
   assign xx_wide = signed'({1'b0, xx_plus});
   assign yy_wide = signed'({1'b0, yy_plus});
 
-  // cross products, marks counted from gain_valid
-  localparam int TRACK = STREAM + 5;
+  // cross products and the shared depth product
+  localparam int CROSS_AW = TILT_SHARED ? 29 : 25;
+  localparam int CROSS_PW = CROSS_AW + 20;
 
-  logic [TRACK:1] cross_track;
-  logic [TRACK:0] mark;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_track <= '0;
-    end else begin
-      cross_track <= mark[TRACK-1:0];
-    end
-  end
-
-  assign mark = {cross_track, gain_valid};
-
-  logic [1:0][4:0][19:0]                 cross_table;
-  logic [1:0][24:0]                      gain;
-  logic [CROSS_UNITS-1:0][0:0][24:0]     cross_a;
-  logic [CROSS_UNITS-1:0][0:0][19:0]     cross_b;
-  logic [CROSS_UNITS-1:0][0:0][44:0]     cross_p;
-  logic [CROSS_UNITS-1:0]                cross_valid;
-  logic [CROSS_UNITS-1:0][32:0]          cross_term;
+  logic [1:0][4:0][19:0]                     cross_table;
+  logic [1:0][CROSS_AW-1:0]                  gain;
+  logic signed [32:0]                        term_sum;
+  logic [CROSS_UNITS-1:0][0:0][CROSS_AW-1:0] cross_a;
+  logic [CROSS_UNITS-1:0][0:0][19:0]         cross_b;
+  logic [CROSS_UNITS-1:0][0:0][CROSS_PW-1:0] cross_p;
+  logic [CROSS_UNITS-1:0]                    cross_valid;
+  logic [CROSS_UNITS-1:0][32:0]              cross_term;
 
   assign cross_table[0] = {yn_wide, xx_wide, xy, xn_wide, iz_wide};
   assign cross_table[1] = {xn_wide, xy, yy_wide, yn_wide, iz_wide};
-  assign gain = {gb, ga};
+  assign gain = {CROSS_AW'(gb), CROSS_AW'(ga)};
 
   always_comb begin
+    int unit;
+    int step;
+
     cross_a = '0;
     cross_b = '0;
-    for (int s = 0; s < CROSS_STEPS; s++) begin
-      for (int m = 0; m < CROSS_UNITS; m++) begin
-        if (s * CROSS_UNITS + m < CROSS_WORDS) begin
-          cross_a[m][0] |= {25{mark[s]}} & gain[(s*CROSS_UNITS+m)%2];
-          cross_b[m][0] |= {20{mark[s]}} & cross_table[(s*CROSS_UNITS+m)%2][(s*CROSS_UNITS+m)/2];
-        end
+    for (int p = 0; p < 5; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        unit = slot(p, g) % CROSS_UNITS;
+        step = slot_cycle(slot(p, g));
+        cross_a[unit][0] = cross_a[unit][0] | ({CROSS_AW{mark[step]}} & gain[g]);
+        cross_b[unit][0] = cross_b[unit][0] | ({20{mark[step]}} & cross_table[g][p]);
       end
+    end
+    if (TILT_SHARED) begin
+      cross_a[0][0] |= {CROSS_AW{mark[TILT_START]}} & CROSS_AW'(term_sum);
+      cross_b[0][0] |= {20{mark[TILT_START]}} & iz_wide;
     end
   end
 
   for (genvar m = 0; m < CROSS_UNITS; m++) begin : g_cross
-    logic [44:0] rounded;
+    logic [CROSS_PW-1:0] rounded;
 
     pte_mult_shared #(
       .N(1),
-      .AW(25),
+      .AW(CROSS_AW),
       .BW(20),
       .SIGNED_A(1'b1),
       .SIGNED_B(1'b1),
@@ -221,7 +247,7 @@ module pte_jacobian
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .in_valid(|mark[CROSS_STEPS-1:0]),
+      .in_valid(|mark[CROSS_LAST:CROSS_START]),
       .a(cross_a[m]),
       .b(cross_b[m]),
       .out_valid(cross_valid[m]),
@@ -229,14 +255,13 @@ module pte_jacobian
     );
 
     // rnd(p, 12)
-    assign rounded = cross_p[m][0] + 45'd2048;
+    assign rounded = cross_p[m][0] + CROSS_PW'(2048);
     assign cross_term[m] = rounded[44:12];
   end
 
   // pair terms, a lone multiplier holds the ga term for a cycle
   logic signed [32:0] ga_term;
   logic signed [32:0] gb_term;
-  logic signed [32:0] term_sum;
 
   if (CROSS_UNITS > 1) begin : g_pair_together
     assign ga_term = cross_term[0];
@@ -262,32 +287,41 @@ module pte_jacobian
 
   assign term_sum = ga_term + gb_term;
 
-  // depth product of the j2 term
-  logic [0:0][28:0] tilt_a;
-  logic [0:0][15:0] tilt_b;
-  logic [0:0][44:0] tilt_p;
-  logic             tilt_valid;
+  // depth product of the j2 term, on a multiplier of its own where no slot is spare
+  logic signed [32:0] tilt_term;
 
-  assign tilt_a[0] = 29'(term_sum);
-  assign tilt_b[0] = iz_hold;
+  if (TILT_SHARED) begin : g_tilt_shared
+    assign tilt_term = cross_term[0];
+  end else begin : g_tilt_apart
+    logic [0:0][28:0]   tilt_a;
+    logic [0:0][15:0]   tilt_b;
+    logic [0:0][44:0]   tilt_p;
+    logic signed [44:0] tilt_round;
 
-  pte_mult_shared #(
-    .N(1),
-    .AW(29),
-    .BW(16),
-    .SIGNED_A(1'b1),
-    .SIGNED_B(1'b0),
-    .STAGES(2)
-  ) u_tilt_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .in_valid(mark[pair_done(1)]),
-    .a(tilt_a),
-    .b(tilt_b),
-    .out_valid(tilt_valid),
-    .p(tilt_p)
-  );
+    assign tilt_a[0] = 29'(term_sum);
+    assign tilt_b[0] = iz_hold;
+
+    pte_mult_shared #(
+      .N(1),
+      .AW(29),
+      .BW(16),
+      .SIGNED_A(1'b1),
+      .SIGNED_B(1'b0),
+      .STAGES(2)
+    ) u_tilt_mult (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .in_valid(mark[TILT_START]),
+      .a(tilt_a),
+      .b(tilt_b),
+      .out_valid(),
+      .p(tilt_p)
+    );
+
+    assign tilt_round = signed'(tilt_p[0]) + 45'sd2048;
+    assign tilt_term = tilt_round[44:12];
+  end
 
   // unshifted terms, each taken in its own cycle
   logic [4:0]         raw_load;
@@ -298,10 +332,8 @@ module pte_jacobian
   logic signed [32:0] j3;
   logic signed [32:0] j4;
   logic signed [28:0] j5;
-  logic signed [44:0] tilt_round;
 
-  assign raw_load = {tilt_valid, mark[pair_done(4)], mark[pair_done(3)], mark[pair_done(2)], mark[pair_done(0)]};
-  assign tilt_round = signed'(tilt_p[0]) + 45'sd2048;
+  assign raw_load = {mark[TILT_DONE], mark[pair_done(4)], mark[pair_done(3)], mark[pair_done(2)], mark[pair_done(0)]};
 
   for (genvar k = 0; k < 5; k++) begin : g_raw_gate
     pte_clock_gate u_gate (
@@ -330,7 +362,7 @@ module pte_jacobian
   end
 
   always_ff @(posedge raw_clk[4]) begin
-    j2 <= -tilt_round[44:12];
+    j2 <= -tilt_term;
   end
 
   // rnd(j, j_shift), saturated to 16 bits, one term a cycle from j0 to j5
@@ -343,7 +375,7 @@ module pte_jacobian
   logic               high;
   logic               low;
 
-  assign stream = mark[STREAM+5:STREAM];
+  assign stream = mark[LATENCY+4:LATENCY-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
