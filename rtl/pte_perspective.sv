@@ -81,8 +81,6 @@ module pte_perspective (
   assign mant = aligned[24:9];
 
   // point capture
-  logic signed [25:0] qx_hold;
-  logic signed [25:0] qy_hold;
   logic [15:0]        rho_hold;
   logic [9:0]         iref_hold;
   logic [5:0]         pw_hold;
@@ -98,8 +96,6 @@ module pte_perspective (
   );
 
   always_ff @(posedge capture_clk) begin
-    qx_hold <= qx;
-    qy_hold <= qy;
     rho_hold <= rho;
     iref_hold <= iref;
     pw_hold <= pw;
@@ -205,11 +201,13 @@ module pte_perspective (
   logic               part_clk;
   logic               wide_clk;
 
+  // q_x and q_y come straight from the projection, which holds them until
+  // stages 5 and 6
   always_comb begin
     if (stage[5]) begin
-      wide_a = qx_hold;
+      wide_a = qx;
     end else if (stage[6]) begin
-      wide_a = qy_hold;
+      wide_a = qy;
     end else begin
       wide_a = $signed({10'd0, rho_late});
     end

@@ -1,4 +1,6 @@
-module pte_project (
+module pte_project
+  import pte_pkg::*;
+(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -19,12 +21,73 @@ module pte_project (
   output logic [5:0]               pw_out
 );
 
-  // point hold
+  // each row sum takes its three products on one multiplier, z first, and is
+  // read in place by the perspective: q_z with out_valid, q_x five cycles
+  // later and q_y six
+  localparam int UNITS = (9 + POINT_INTERVAL - 1) / POINT_INTERVAL;
+  localparam int READY = 5;
+  localparam int X_READ = READY + 5;
+  localparam int Y_READ = READY + 6;
+
+  function automatic int row_unit(input int row);
+    return UNITS > 1 && row == 0 ? 1 : 0;
+  endfunction
+
+  function automatic int row_step(input int row);
+    case (row)
+      0: return 3;
+      1: return UNITS > 1 ? 3 : 6;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int row_read(input int row);
+    case (row)
+      0: return X_READ;
+      1: return Y_READ;
+      default: return READY;
+    endcase
+  endfunction
+
+  // a row sum is complete from row_step + 5 until the next point's first
+  // product lands at row_step + 2 + POINT_INTERVAL, and the held point fields
+  // last until step POINT_INTERVAL
+  function automatic bit rows_fit();
+    for (int j = 0; j < 3; j++) begin
+      if (row_step(j) + 5 > row_read(j) || row_read(j) > row_step(j) + 2 + POINT_INTERVAL
+          || row_step(j) + 2 >= POINT_INTERVAL) begin
+        return 1'b0;
+      end
+    end
+    return row_step(2) + 5 == READY && UNITS <= 2;
+  endfunction
+
+  if (!rows_fit()) begin : g_interval_check
+    $error("pte_project: the row schedule does not fit POINT_INTERVAL %0d", POINT_INTERVAL);
+  end
+
+  // steps after in_valid
+  localparam int LAST = row_step(1) + 4;
+
+  logic [LAST:1] step_reg;
+  logic [LAST:0] step;
+
+  assign step = {step_reg, in_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_reg <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      step_reg <= step[LAST-1:0];
+      out_valid <= step[READY-1];
+    end
+  end
+
+  // point hold, also read by the perspective with out_valid
   logic [15:0] kx_hold;
   logic [15:0] ky_hold;
   logic [15:0] rho_hold;
-  logic [9:0]  iref_hold;
-  logic [5:0]  pw_hold;
   logic        hold_clk;
 
   pte_clock_gate u_hold_gate (
@@ -38,130 +101,106 @@ module pte_project (
     kx_hold <= kx;
     ky_hold <= ky;
     rho_hold <= rho;
-    iref_hold <= iref;
-    pw_hold <= pw;
+    iref_out <= iref;
+    pw_out <= pw;
   end
 
-  // the pools read phase 0 in the in_valid cycle and the held copy after it
-  logic [15:0] kx_live;
-  logic [15:0] ky_live;
-  logic [15:0] rho_live;
+  assign rho_out = rho_hold;
 
-  assign kx_live = in_valid ? kx : kx_hold;
-  assign ky_live = in_valid ? ky : ky_hold;
-  assign rho_live = in_valid ? rho : rho_hold;
+  // the first step reads the store's output and the later ones the hold
+  logic [2:0][16:0] ray;
 
-  // rotation times ray, row-major pairs
-  logic [5:0][15:0] rot_a;
-  logic [5:0][15:0] rot_b;
-  logic [5:0][31:0] rot_p;
-  logic             rot_valid;
+  assign ray[0] = in_valid ? 17'(signed'(kx)) : 17'(signed'(kx_hold));
+  assign ray[1] = in_valid ? 17'(signed'(ky)) : 17'(signed'(ky_hold));
+  assign ray[2] = in_valid ? {1'b0, rho} : {1'b0, rho_hold};
+
+  // products, r_j0 * kx, r_j1 * ky and t_j * rho in turn
+  logic [UNITS-1:0][32:0] product;
+
+  for (genvar m = 0; m < UNITS; m++) begin : g_unit
+    logic               busy;
+    logic               done;
+    logic [15:0]        a_next;
+    logic [16:0]        b_next;
+    logic signed [15:0] a_reg;
+    logic signed [16:0] b_reg;
+    logic signed [32:0] product_reg;
+    logic               operand_clk;
+    logic               product_clk;
+
+    always_comb begin
+      busy = 1'b0;
+      done = 1'b0;
+      a_next = '0;
+      b_next = '0;
+      for (int j = 0; j < 3; j++) begin
+        for (int t = 0; t < 3; t++) begin
+          if (row_unit(j) == m) begin
+            busy |= step[row_step(j)+t];
+            done |= step[row_step(j)+t+1];
+            a_next |= {16{step[row_step(j)+t]}} & (t == 2 ? trans[j] : rot[3*j+t]);
+            b_next |= {17{step[row_step(j)+t]}} & ray[t];
+          end
+        end
+      end
+    end
+
+    pte_clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(busy),
+      .test_enable(scan_en),
+      .gclk(operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      a_reg <= a_next;
+      b_reg <= b_next;
+    end
+
+    pte_clock_gate u_product_gate (
+      .clk(clk),
+      .enable(done),
+      .test_enable(scan_en),
+      .gclk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product_reg <= a_reg * b_reg;
+    end
+
+    assign product[m] = product_reg;
+  end
+
+  // row sums, the first product lands on (r_j2 << 13) plus the rounding bit
+  // and the translation product enters four times over
+  logic [2:0][25:0] q;
 
   for (genvar j = 0; j < 3; j++) begin : g_row
-    assign rot_a[2*j] = rot[3*j];
-    assign rot_a[2*j+1] = rot[3*j+1];
-    assign rot_b[2*j] = kx_live;
-    assign rot_b[2*j+1] = ky_live;
-  end
-
-  pte_mult_shared #(
-    .N(6),
-    .AW(16),
-    .BW(16),
-    .SIGNED_A(1'b1),
-    .SIGNED_B(1'b1),
-    .STAGES(1)
-  ) u_rot_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .in_valid(in_valid),
-    .a(rot_a),
-    .b(rot_b),
-    .out_valid(rot_valid),
-    .p(rot_p)
-  );
-
-  // inverse depth times translation
-  logic [2:0][15:0] trans_a;
-  logic [2:0][31:0] trans_p;
-  logic             trans_valid;
-
-  assign trans_a = {3{rho_live}};
-
-  pte_mult_shared #(
-    .N(3),
-    .AW(16),
-    .BW(16),
-    .SIGNED_A(1'b0),
-    .SIGNED_B(1'b1),
-    .STAGES(1)
-  ) u_trans_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .in_valid(in_valid),
-    .a(trans_a),
-    .b(trans),
-    .out_valid(trans_valid),
-    .p(trans_p)
-  );
-
-  // row sums and rounding
-  logic [2:0][25:0] q_next;
-
-  for (genvar j = 0; j < 3; j++) begin : g_sum
-    logic signed [35:0] ray_x;
-    logic signed [35:0] ray_y;
-    logic signed [35:0] ray_z;
-    logic signed [35:0] shift;
+    logic signed [35:0] term;
+    logic signed [35:0] base;
     logic signed [35:0] acc;
+    logic               sum_clk;
 
-    assign ray_x = 36'(signed'(rot_p[2*j]));
-    assign ray_y = 36'(signed'(rot_p[2*j+1]));
-    assign ray_z = 36'(signed'(rot[3*j+2])) <<< 13;
-    assign shift = 36'(signed'(trans_p[j])) <<< 2;
-    assign acc = ray_x + ray_y + ray_z + shift + 36'sd512;
-    assign q_next[j] = acc[35:10];
-  end
+    assign term = step[row_step(j)+4] ? 36'(signed'(product[row_unit(j)])) <<< 2
+                                      : 36'(signed'(product[row_unit(j)]));
+    assign base = step[row_step(j)+2] ? (36'(signed'(rot[3*j+2])) <<< 13) + 36'sd512 : acc;
 
-  logic sum_clk;
-  logic field_clk;
+    pte_clock_gate u_sum_gate (
+      .clk(clk),
+      .enable(|step[row_step(j)+4:row_step(j)+2]),
+      .test_enable(scan_en),
+      .gclk(sum_clk)
+    );
 
-  pte_clock_gate u_sum_gate (
-    .clk(clk),
-    .enable(rot_valid),
-    .test_enable(scan_en),
-    .gclk(sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    qx <= q_next[0];
-    qy <= q_next[1];
-    qz <= q_next[2];
-  end
-
-  // the point fields leave the hold early, because at an interval of 6 the
-  // next point replaces them before the row sums are done
-  pte_clock_gate u_field_gate (
-    .clk(clk),
-    .enable(trans_valid),
-    .test_enable(scan_en),
-    .gclk(field_clk)
-  );
-
-  always_ff @(posedge field_clk) begin
-    rho_out <= rho_hold;
-    iref_out <= iref_hold;
-    pw_out <= pw_hold;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= rot_valid;
+    always_ff @(posedge sum_clk) begin
+      acc <= base + term;
     end
+
+    assign q[j] = acc[35:10];
   end
+
+  assign qx = q[0];
+  assign qy = q[1];
+  assign qz = q[2];
 
 endmodule

@@ -2,6 +2,8 @@ module perspective_tb;
 
   localparam int INTERVAL = pte_pkg::POINT_INTERVAL;
   localparam int LATENCY = 12;
+  localparam int X_READ = 5;
+  localparam int Y_READ = 6;
 
   logic                clk = 1'b0;
   logic                rst_n;
@@ -91,6 +93,16 @@ module perspective_tb;
     cycle <= cycle + 1;
   end
 
+  // q_x and q_y are offered only in the cycle that the projection promises
+  logic [25:0] x_at[longint];
+  logic [25:0] y_at[longint];
+
+  always @(posedge clk) begin
+    #1;
+    qx = x_at.exists(cycle) ? x_at[cycle] : 26'($urandom);
+    qy = y_at.exists(cycle) ? y_at[cycle] : 26'($urandom);
+  end
+
   always @(negedge clk) begin
     if (rst_n && out_valid) begin
       if (due.size() == 0 || due[0] != cycle) begin
@@ -134,6 +146,8 @@ module perspective_tb;
     logic [3:0]  want_lrow;
     logic [3:0]  want_ax;
     logic [3:0]  want_ay;
+    logic [25:0] point_x;
+    logic [25:0] point_y;
 
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= file given");
@@ -145,7 +159,7 @@ module perspective_tb;
 
     rst_n = 1'b0;
     in_valid = 1'b0;
-    {qx, qy, qz, rho, iref, pw} = '0;
+    {qz, rho, iref, pw} = '0;
     {fx, fy, cx, cy, min_depth, lane_id} = '0;
     repeat (3) @(posedge clk);
     #1;
@@ -163,7 +177,7 @@ module perspective_tb;
           $fatal(1, "bad parameter line");
         end
       end else if (kind == "V") begin
-        count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", qx, qy, qz, rho, iref, pw,
+        count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", point_x, point_y, qz, rho, iref, pw,
                         want_ok, want_xn, want_yn, want_iz, want_col, want_lrow, want_ax, want_ay);
         if (count != 14) begin
           $fatal(1, "bad vector line %0d", issued);
@@ -172,14 +186,14 @@ module perspective_tb;
         expected.push_back(row);
         due.push_back(cycle + longint'(LATENCY));
         issued++;
+        x_at[cycle + X_READ] = point_x;
+        y_at[cycle + Y_READ] = point_y;
         in_valid = 1'b1;
         @(posedge clk);
         #1;
         in_valid = 1'b0;
 
         // the inputs are not held by the caller
-        qx = 26'($urandom);
-        qy = 26'($urandom);
         qz = 26'($urandom);
         rho = 16'($urandom);
         iref = 10'($urandom);

@@ -1,7 +1,9 @@
 module project_tb;
 
   localparam int INTERVAL = pte_pkg::POINT_INTERVAL;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 5;
+  localparam int X_READ = 5;
+  localparam int Y_READ = 6;
 
   logic                clk = 1'b0;
   logic                rst_n;
@@ -44,7 +46,8 @@ module project_tb;
 
   always #5 clk = ~clk;
 
-  // expected outputs in issue order
+  // expected outputs in issue order, q_x and q_y are checked when the
+  // perspective reads them
   typedef struct packed {
     logic [25:0] qx;
     logic [25:0] qy;
@@ -56,10 +59,16 @@ module project_tb;
 
   result_t expected[$];
   longint  due[$];
+  result_t row_x[$];
+  longint  due_x[$];
+  result_t row_y[$];
+  longint  due_y[$];
   longint  cycle = 0;
   int      errors = 0;
   int      checked = 0;
   int      issued = 0;
+  int      checked_x = 0;
+  int      checked_y = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -71,14 +80,18 @@ module project_tb;
         $display("FAIL out_valid at cycle %0d not expected", cycle);
         errors++;
       end else begin
-        if ({qx, qy, qz, rho_out, iref_out, pw_out} !== expected[0]) begin
+        if ({qz, rho_out, iref_out, pw_out} !== {expected[0].qz, expected[0].rho, expected[0].iref, expected[0].pw}) begin
           if (errors < 20) begin
-            $display("FAIL point %0d: got q %h %h %h rho %h iref %h pw %h, expected %h %h %h %h %h %h",
-                     checked, qx, qy, qz, rho_out, iref_out, pw_out, expected[0].qx, expected[0].qy,
-                     expected[0].qz, expected[0].rho, expected[0].iref, expected[0].pw);
+            $display("FAIL point %0d: got qz %h rho %h iref %h pw %h, expected %h %h %h %h",
+                     checked, qz, rho_out, iref_out, pw_out, expected[0].qz, expected[0].rho,
+                     expected[0].iref, expected[0].pw);
           end
           errors++;
         end
+        row_x.push_back(expected[0]);
+        due_x.push_back(cycle + longint'(X_READ));
+        row_y.push_back(expected[0]);
+        due_y.push_back(cycle + longint'(Y_READ));
         checked++;
         void'(expected.pop_front());
         void'(due.pop_front());
@@ -88,6 +101,28 @@ module project_tb;
       errors++;
       void'(expected.pop_front());
       void'(due.pop_front());
+    end
+    if (due_x.size() != 0 && due_x[0] == cycle) begin
+      if (qx !== row_x[0].qx) begin
+        if (errors < 20) begin
+          $display("FAIL point %0d: got qx %h, expected %h", checked_x, qx, row_x[0].qx);
+        end
+        errors++;
+      end
+      checked_x++;
+      void'(row_x.pop_front());
+      void'(due_x.pop_front());
+    end
+    if (due_y.size() != 0 && due_y[0] == cycle) begin
+      if (qy !== row_y[0].qy) begin
+        if (errors < 20) begin
+          $display("FAIL point %0d: got qy %h, expected %h", checked_y, qy, row_y[0].qy);
+        end
+        errors++;
+      end
+      checked_y++;
+      void'(row_y.pop_front());
+      void'(due_y.pop_front());
     end
   end
 
@@ -124,7 +159,7 @@ module project_tb;
     while ($fscanf(fd, "%s", kind) == 1) begin
       if (kind == "P") begin
         // drain, then a new pose
-        repeat (LATENCY + 2) @(posedge clk);
+        repeat (LATENCY + Y_READ + 2) @(posedge clk);
         #1;
         for (int k = 0; k < 12; k++) begin
           count = $fscanf(fd, "%h", field[k]);
@@ -167,14 +202,14 @@ module project_tb;
       end
     end
     $fclose(fd);
-    repeat (LATENCY + 4) @(posedge clk);
+    repeat (LATENCY + Y_READ + 4) @(posedge clk);
 
     if (due.size() != 0) begin
       $display("FAIL %0d results never arrived", due.size());
       errors++;
     end
     $display("project: %0d points, %0d checked, %0d mismatches, latency %0d", issued, checked, errors, LATENCY);
-    if (errors == 0 && checked == issued && issued > 0) begin
+    if (errors == 0 && checked == issued && checked_x == issued && checked_y == issued && issued > 0) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");

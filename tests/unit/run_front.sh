@@ -87,17 +87,19 @@ for set in cases random; do
   record $? "perspective, $set"
 done
 
-# the benches must reject a vector file with one expected bit flipped
+# the benches must reject a vector file with one expected bit flipped, the
+# last field by default
 flip() {
   python3 -c '
 import sys
 lines = open(sys.argv[1]).read().splitlines()
 index = next(k for k, line in enumerate(lines) if line.startswith("V "))
 fields = lines[index].split()
-fields[-1] = format(int(fields[-1], 16) ^ 1, "x")
+field = int(sys.argv[3])
+fields[field] = format(int(fields[field], 16) ^ 1, "x")
 lines[index] = " ".join(fields)
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
-' "$1" "$2"
+' "$1" "$2" "${3:--1}"
 }
 
 for unit in project perspective; do
@@ -107,6 +109,13 @@ for unit in project perspective; do
   test $status -ne 0 && grep -q '1 mismatches' "$BUILD/$unit.run.log"
   record $? "$unit rejects a flipped expected bit"
 done
+
+# q_x is checked apart, when the perspective reads it
+flip "$BUILD/project_cases.vec" "$BUILD/project_flipped_x.vec" -3 || exit 1
+run project project_tb "+vectors=$BUILD/project_flipped_x.vec"
+status=$?
+test $status -ne 0 && grep -q '1 mismatches' "$BUILD/project.run.log"
+record $? "project rejects a flipped q_x bit"
 
 echo "front: $passed passed, $failed failed"
 test "$failed" -eq 0
