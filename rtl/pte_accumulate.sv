@@ -26,7 +26,7 @@ module pte_accumulate
   localparam int GRADIENT_WORDS = TERMS + 1;
 
   // cycles from a term's arrival until it is readable
-  localparam int WEIGHT_READY = 3;
+  localparam int WEIGHT_READY = 1;
   localparam int JAC_READY = 1;
   localparam int PRODUCT_LATENCY = 3;
 
@@ -129,64 +129,30 @@ module pte_accumulate
 
   assign retire = stage[RETIRE-1];
 
-  // ja * sw
-  logic [TERMS-1:0] jac_phase;
-  logic [0:0][15:0] weight_a;
-  logic [0:0][13:0] weight_b;
-  logic [0:0][29:0] weight_p;
-  logic             weight_valid;
-
-  assign jac_phase = {track[TERMS-2:0], take};
-  assign weight_a[0] = jac;
-  assign weight_b[0] = sw;
-
-  pte_mult_shared #(
-    .N(1),
-    .AW(16),
-    .BW(14),
-    .SIGNED_A(1'b1),
-    .SIGNED_B(1'b0),
-    .STAGES(1)
-  ) u_weight_mult (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .in_valid(|jac_phase),
-    .a(weight_a),
-    .b(weight_b),
-    .out_valid(weight_valid),
-    .p(weight_p)
-  );
-
-  // the hessian products outlast the stream, so their operands are held here
+  // ja * sw, taken with ja itself as each term arrives
+  logic [TERMS-1:0]       jac_phase;
+  logic signed [29:0]     weight_product;
   logic [TERMS-1:0][29:0] weighted;
   logic [TERMS-1:0][15:0] jac_hold;
 
+  assign jac_phase = {track[TERMS-2:0], take};
+  assign weight_product = $signed(jac) * $signed({1'b0, sw});
+
+  // the hessian products outlast the stream, so their operands are held here
   for (genvar k = 0; k < TERMS; k++) begin : g_hold
-    logic        weighted_clk;
-    logic        jac_clk;
+    logic        term_clk;
     logic [29:0] weighted_reg;
     logic [15:0] jac_reg;
 
-    pte_clock_gate u_weighted_gate (
-      .clk(clk),
-      .enable(track[k+WEIGHT_READY-2]),
-      .test_enable(scan_en),
-      .gclk(weighted_clk)
-    );
-
-    pte_clock_gate u_jac_gate (
+    pte_clock_gate u_term_gate (
       .clk(clk),
       .enable(jac_phase[k]),
       .test_enable(scan_en),
-      .gclk(jac_clk)
+      .gclk(term_clk)
     );
 
-    always_ff @(posedge weighted_clk) begin
-      weighted_reg <= weight_p[0];
-    end
-
-    always_ff @(posedge jac_clk) begin
+    always_ff @(posedge term_clk) begin
+      weighted_reg <= weight_product;
       jac_reg <= jac;
     end
 
