@@ -19,7 +19,7 @@ define lane_stage
 	@start=$$(date +%s); \
 	$(LANE_ENV) $(3) $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/pte_lane/$(2).tcl > $(LANE_DIR)/logs/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(macro row|outline|pins|scan |constraint check|macro check|supply check|[0-9]_[a-z_]+:|timing at|view |abstract)' \
+	grep -E '^(macro row|outline|pins|scan |constraint check|macro check|supply check|[0-9]_[a-z0-9_]+:|timing at|view |abstract|macro clock|port buffers|clock at|hold at|routing at)' \
 	  $(LANE_DIR)/logs/$(1).log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -20 $(LANE_DIR)/logs/$(1).log; exit 1; fi
@@ -42,7 +42,7 @@ $(LANE_DIR)/3_place.stamp: $(LANE_DIR)/2_pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/p
 $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def $(LANE_DIR)/3_place.v $(LANE_DIR)/scan_chains.txt &: $(LANE_DIR)/3_place.stamp
 	$(call lane_stage,3_place,place)
 
-$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/pte_lane/cts.tcl FORCE
+$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl flow/pte_lane/cts.tcl FORCE
 	$(content_stamp)
 $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def &: $(LANE_DIR)/4_cts.stamp
 	$(call lane_stage,4_cts,cts)

@@ -132,9 +132,30 @@ proc save_stage {stage} {
   write_sdc [stage_path $stage sdc]
 }
 
-proc restore_stage {stage sdc} {
+# every corner's libraries, each under a timing corner of the same name
+proc read_corner_libraries {corners} {
+  global corner
+  set own $corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files] {
+      if {![file exists $file]} {
+        error "liberty file $file is missing"
+      }
+      read_liberty -corner $corner $file
+    }
+  }
+  set corner $own
+}
+
+# with a list of corners, the stage is timed at all of them at once
+proc restore_stage {stage sdc {corners {}}} {
   global dont_use_cells
-  read_libraries
+  if {[llength $corners] > 0} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries
+  }
   read_db [stage_path $stage odb]
   read_constraints $sdc
   set_dont_use $dont_use_cells

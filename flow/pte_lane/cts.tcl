@@ -1,16 +1,30 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/pte_lane/setup.tcl
-foreach library {design checks reports scan} {
+foreach library {design checks reports scan clock repair} {
   source $flow_dir/lib/$library.tcl
 }
 
-restore_stage 3_place $::env(FLOW_SDC)
+# Hold is repaired at the fast corner too, where the memories' inputs are tightest, and 10 ps past
+# the usual margin, because the extracted routes took up to 10 ps of it at that corner.
+set timing_corners {SS FF}
+set hold_target [expr {$hold_margin + 10}]
+restore_stage 3_place $::env(FLOW_SDC) $timing_corners
+
+# The platform's clock wire values are those of M2, far above the M5 that the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# The memories are taken off the clock before the tree is built, because the builder gives them a
+# short branch of their own, about 150 ps ahead of the registers.
+set macro_clock_pin clk
+set memory_clocks [detach_macro_clocks]
 
 # clock tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
 set_propagated_clock [all_clocks]
+attach_macro_clocks $memory_clocks [lindex $clock_buffers end]
 estimate_parasitics -placement
 repair_clock_nets
+buffer_bare_inputs BUFx2_ASAP7_75t_R
 detailed_placement
 
 # The port budgets count from the mean arrival at the registers, which the constraints take from
@@ -20,14 +34,17 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # repair with the tree's latencies
+# Data nets are repaired toward 120 ps, three quarters of their limit, to leave room for routing.
+set slew_margin 25
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_target
 detailed_placement
 check_placement -verbose
-report_clock_skew -digits 1
-report_clock_latency -digits 1
+estimate_parasitics -placement
+report_clock_tree 4_cts
 
 global_connect
 check_supplies

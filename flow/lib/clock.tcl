@@ -1,0 +1,225 @@
+proc macro_clock_term {inst} {
+  global macro_clock_pin
+  set term [$inst findITerm $macro_clock_pin]
+  if {$term eq "NULL"} {
+    error "macro [$inst getName] has no pin $macro_clock_pin"
+  }
+  return $term
+}
+
+# {macro net} for every macro, each clock pin left unconnected
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [block_macros] {
+    set term [macro_clock_term $inst]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName] has no clock"
+    }
+    $term disconnect
+    lappend detached [list $inst $net]
+  }
+  return $detached
+}
+
+proc is_buffer {inst} {
+  set inputs [signal_inputs [$inst getMaster]]
+  return [expr {[llength $inputs] == 1 && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc buffer_output {inst} {
+  set term [output_term $inst]
+  if {$term eq "NULL"} {
+    return NULL
+  }
+  return [$term getNet]
+}
+
+# every net of the tree below its source, each with its driver
+proc tree_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![is_buffer $inst] || [buffer_output $inst] eq "NULL"} {
+        continue
+      }
+      set output [buffer_output $inst]
+      lappend found [list $inst $output]
+      lappend pending $output
+    }
+  }
+  return $found
+}
+
+proc mean_register_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {![$master isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# the point of the rows nearest to a point
+proc nearest_row_point {x y} {
+  set best inf
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+    set row_y [$box yMin]
+    set distance [expr {abs($row_x - $x) + abs(($row_y + [$box yMax]) / 2 - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set point [list $row_x $row_y]
+    }
+  }
+  return $point
+}
+
+proc place_buffer {master name input output x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $input
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The memories get a branch of their own. Each memory's buffer stands in the rows nearest to its
+# clock pin, because the pin channels hold no cells and the pins sit at the far end of the macros
+# from the rows below them, so the nearest rows are often those of the slot beside the macro row,
+# reached over the macros on M6. One driver amid these buffers feeds them all, so that the tree's
+# own nets take on no long wires. It is fed from the net of the tree that brings the memories'
+# clock nearest the registers' mean arrival, taking 110 ps for the two buffers and their wires and
+# 1 ps for each micron from the net's driver. The wire to each pin gets a rule of double width and
+# spacing to keep its transition in bounds.
+proc attach_macro_clocks {detached master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  create_ndr -name macro_clock -width {M1:M3 *1 M4:M6 *2} -spacing {M1:M3 *1 M4:M6 *2}
+  estimate_parasitics -placement
+  set target [expr {[mean_register_arrival] - 110.0}]
+
+  set places {}
+  foreach entry $detached {
+    lassign $entry inst net
+    set term [macro_clock_term $inst]
+    lassign [$term getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "no shape of [$inst getName]/[[$term getMTerm] getName]"
+    }
+    lappend places [nearest_row_point $pin_x $pin_y]
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  lassign [nearest_row_point $centre_x $centre_y] x y
+
+  set chosen {}
+  set best inf
+  foreach found [tree_nets [lindex $detached 0 1]] {
+    lassign $found driver output
+    set arrival [get_property [get_pins [escape_pattern [[output_term $driver] getName]]] arrival_max_rise]
+    set box [$driver getBBox]
+    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    set cost [expr {abs($arrival - $target) + $distance}]
+    if {$cost < $best} {
+      set best $cost
+      set chosen [list $output $arrival $distance]
+    }
+  }
+  if {$chosen eq ""} {
+    error "no net of the clock tree for the memories"
+  }
+  lassign $chosen feed arrival distance
+  set branch [clock_net macro_clock_branch]
+  place_buffer $master macro_clock_driver $feed $branch $x $y
+  puts [format "macro clock: driver fed from %s, at %.1f ps against %.1f ps, %.1f um away" \
+    [$feed getName] $arrival $target $distance]
+
+  foreach entry $detached place $places {
+    lassign $entry inst net
+    set output [clock_net "[$inst getName]_clock"]
+    place_buffer $master "[$inst getName]_clock_buffer" $branch $output {*}$place
+    [macro_clock_term $inst] connect $output
+    assign_ndr -ndr macro_clock -net [$output getName]
+    puts [format "macro clock: %s from a buffer %.1f um from the driver" [$inst getName] \
+      [microns [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]]]
+  }
+}
+
+# latency, skew and transition of the clock at the register and macro pins, and the worst data transition
+proc report_clock_tree {stage} {
+  global build_dir
+  set registers {}
+  set macros {}
+  set clock_slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set clock_slew [expr {max($clock_slew, $slew)}]
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock]} {
+      lappend macros $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  set data_slew 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set pin [get_pins -quiet [escape_pattern [$term getName]]]
+      if {[llength $pin] == 0 || [sta::is_clock $pin]} {
+        continue
+      }
+      set data_slew [expr {max($data_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  set fastest [tcl::mathfunc::min {*}$registers]
+  set slowest [tcl::mathfunc::max {*}$registers]
+  set macro_text ""
+  if {[llength $macros] > 0} {
+    set macro_text [format ", macros %.1f to %.1f ps" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+  }
+  puts [format "clock at %s: registers %.1f to %.1f ps, skew %.1f ps%s, clock transition %.1f ps, data transition %.1f ps" \
+    $stage $fastest $slowest [expr {$slowest - $fastest}] $macro_text $clock_slew $data_slew]
+  puts "hold at $stage: [format {WNS %.1f ps} [sta::worst_slack -min]]"
+  file mkdir $build_dir/reports
+  set report $build_dir/reports/${stage}_clock.rpt
+  report_clock_skew -digits 1 > $report
+  report_clock_latency -digits 1 >> $report
+  report_check_types -max_slew -violators >> $report
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+}

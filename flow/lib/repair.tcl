@@ -1,0 +1,44 @@
+# Every input port that reaches logic other than a buffer gets a buffer of its own beside the pin,
+# so that the lane's inputs load the top's wires with one known pin each. The buffer and the port's
+# net are kept from later repairs, which would otherwise take the buffer out again. The clock port
+# is passed over only because it drives the tree's root buffer by then.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach term [$net getITerms] {
+      if {![is_buffer [$term getInst]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [$core yMin]]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] -buffer_name [$bterm getName]_input
+    set port_net [$bterm getNet]
+    $port_net setDoNotTouch 1
+    foreach term [$port_net getITerms] {
+      [$term getInst] setDoNotTouch 1
+    }
+    lappend buffered [$bterm getName]
+  }
+  puts "port buffers: [llength $buffered] inputs buffered ([join $buffered { }])"
+}
+
+# The constraints hold the scan ports low, so their nets carry no transition and repair leaves
+# them alone. They are repaired with the case analysis lifted, and the constraints read again after.
+proc repair_held_nets {ports sdc slew_margin} {
+  unset_case_analysis [get_ports $ports]
+  repair_design -slew_margin $slew_margin
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
