@@ -3,7 +3,7 @@ GUI_IMAGE ?= openroad
 PNR_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: floorplan-lane pdn-lane place-lane cts-lane eco-lane views-lane image-lane check-floorplan \
+.PHONY: floorplan-lane pdn-lane place-lane cts-lane grt-lane eco-lane views-lane image-lane check-floorplan \
   test-check-floorplan test-flow-checks
 
 # lane layout
@@ -47,6 +47,11 @@ $(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/l
 $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def &: $(LANE_DIR)/4_cts.stamp
 	$(call lane_stage,4_cts,cts)
 
+$(LANE_DIR)/5_1_grt.stamp: $(LANE_DIR)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl flow/pte_lane/route.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/5_1_grt.def &: $(LANE_DIR)/5_1_grt.stamp
+	$(call lane_stage,5_1_grt,route)
+
 # an ECO on a saved stage, from a file of edits (LANE_ECO)
 LANE_ECO_STAGE ?= 4_cts
 eco-lane: $(LANE_DIR)/$(LANE_ECO_STAGE).odb
@@ -73,6 +78,7 @@ floorplan-lane: $(LANE_DIR)/1_floorplan.odb
 pdn-lane: $(LANE_DIR)/2_pdn.odb
 place-lane: $(LANE_DIR)/3_place.odb
 cts-lane: $(LANE_DIR)/4_cts.odb
+grt-lane: $(LANE_DIR)/5_1_grt.odb
 
 # floorplan and scan targets, held against the placed lane
 check-floorplan: $(LANE_DIR)/3_place.def
