@@ -3,7 +3,7 @@ GUI_IMAGE ?= openroad
 PNR_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: floorplan-lane pdn-lane place-lane cts-lane grt-lane eco-lane views-lane image-lane check-floorplan \
+.PHONY: floorplan-lane pdn-lane place-lane cts-lane grt-lane route-lane final-lane eco-lane views-lane image-lane check-floorplan \
   test-check-floorplan test-flow-checks
 
 # lane layout
@@ -52,6 +52,51 @@ $(LANE_DIR)/5_1_grt.stamp: $(LANE_DIR)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/l
 $(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/5_1_grt.def &: $(LANE_DIR)/5_1_grt.stamp
 	$(call lane_stage,5_1_grt,route)
 
+# detailed routing and fill, then the files that sign-off reads
+$(LANE_DIR)/6_final.stamp: $(LANE_DIR)/5_1_grt.odb $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/routing.tcl flow/pte_lane/final.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/5_2_route.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v &: $(LANE_DIR)/6_final.stamp
+	$(call lane_stage,6_final,final)
+$(LANE_DIR)/final.def: $(LANE_DIR)/6_final.def
+	ln -sf $(<F) $@
+
+# GDS of the routed lane
+# The DEF is read with the platform's layer map and the cells' own layouts are merged in. The
+# memories have no layout in the platform and stay as empty cells, which sign-off takes as black boxes.
+LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LANE_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+define GDS_MERGE
+import sys
+import klayout.db as db
+technology, def_file, gds_file, design = sys.argv[1:5]
+lefs, cells = sys.argv[5].split(), sys.argv[6].split()
+tech = db.Technology()
+tech.load(technology)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 2
+layout = db.Layout()
+layout.read(def_file, options)
+for cell_file in cells:
+    layout.read(cell_file)
+for top in [cell for cell in layout.top_cells() if cell.name != design]:
+    layout.prune_cell(top.cell_index(), -1)
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+print("gds: %d cells, empty %s" % (layout.cells(), " ".join(empty)))
+if [name for name in empty if not name.startswith("fakeram_")]:
+    sys.exit("cells without a layout")
+layout.write(gds_file)
+endef
+export GDS_MERGE
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/6_final.def
+	python3 -c "$$GDS_MERGE" $(PLATFORM_DIR)/KLayout/asap7.lyt $< $(LANE_DIR)/final.part.gds pte_lane \
+	  "$(LANE_GDS_LEFS)" "$(LANE_GDS_CELLS)"
+	mv $(LANE_DIR)/final.part.gds $@
+
 # an ECO on a saved stage, from a file of edits (LANE_ECO)
 LANE_ECO_STAGE ?= 4_cts
 eco-lane: $(LANE_DIR)/$(LANE_ECO_STAGE).odb
@@ -79,6 +124,8 @@ pdn-lane: $(LANE_DIR)/2_pdn.odb
 place-lane: $(LANE_DIR)/3_place.odb
 cts-lane: $(LANE_DIR)/4_cts.odb
 grt-lane: $(LANE_DIR)/5_1_grt.odb
+route-lane: $(LANE_DIR)/6_final.odb
+final-lane: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
 
 # floorplan and scan targets, held against the placed lane
 check-floorplan: $(LANE_DIR)/3_place.def
