@@ -1,7 +1,7 @@
 package pte_pkg;
 
   // sizing
-  localparam int POINT_INTERVAL = 11;
+  localparam int POINT_INTERVAL = 10;
   localparam int LANES = 8;
   localparam int LANE_POINTS = 512;
 

@@ -35,19 +35,42 @@ measured by the testbench's workload run.
 Decision
 --------
 
-POINT_INTERVAL is set to 11, the interval that brings the lane nearest
-26,000 cells. A full tile then takes 5,726 cycles per iteration
-(``FIGURE iteration_cycles 5726``, ``FIGURE point_interval 11``), an overhead
-of 94 cycles against the limit of 104.
+POINT_INTERVAL was first set to 11, the interval that brought the lane
+nearest 26,000 cells, which gave 5,726 cycles per iteration.
+
+Second synthesis
+----------------
+
+The lane's area was then cut without changing its function: the multiplier
+pools' and the front end's registers are clock-gated instead of held by a
+multiplexer, the squares and the gradient gains share one multiplier, the
+depth product moves onto the cross-product multiplier from an interval of 11,
+the projection accumulates its row sums in place, and the weighted terms load
+straight from their multiplier. The front end also takes its point fields
+early, so the lane is now bit-exact at every interval from 6 to 12 (lane
+bench, five cases, eight lanes). The lane was synthesized again at each
+interval (``make synth-lane`` with a copy of the package, commit 5180b33):
+
+======== ======== ======= ======
+Interval Cells    Flops   SLVT
+======== ======== ======= ======
+8        27,803   5,166   16.1%
+9        27,603   5,104   13.9%
+10       25,973   4,993   13.3%
+11       23,154   4,701   12.3%
+12       23,059   4,701   12.1%
+======== ======== ======= ======
+
+POINT_INTERVAL is now 10, which brings the lane nearest 26,000 cells. A full
+tile takes 5,209 cycles per iteration (``FIGURE iteration_cycles 5209``,
+``FIGURE point_interval 10``), an overhead of 89 cycles against the limit of
+104.
 
 Not done
 --------
 
-* An interval of 6 is not supported. The projection and perspective units
-  overwrite their held point fields before the next point has taken them at
-  that interval. A fix was tried on a copy and passed every case at 6 and 8,
-  but is not in the RTL.
-* Even at 11 the lane is 10% over its estimate. Two savings were estimated
-  and not built: one 16 x 16 multiplier shared by the squares and the
-  gradient gains (about 800 cells), and the tilt product moved onto the
-  cross-product multiplier at 11 and 12 (about 1,000 cells).
+* Two small savings were estimated and not built: point fields (``iref``,
+  ``pw``) copied through about seven registers where four would do, and the
+  gradient multiplier's operand registers (together about 180 cells).
+* Counts move by up to about 500 cells between synthesis runs of unchanged
+  units, so differences of that size are not meaningful.
