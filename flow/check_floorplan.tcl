@@ -292,7 +292,7 @@ if {"pins" ni $misses} {
 
 # scan chains
 # A chain is followed from its input through scan flops (SI to QN), and through buffers and
-# inverters that repair may have put between them, to its output.
+# inverters (CKINV cells among them) that synthesis or repair put between them, to its output.
 proc chain_steps {net} {
   set found {}
   set queue [list $net]
@@ -316,7 +316,7 @@ proc chain_steps {net} {
       set pin [[$term getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]

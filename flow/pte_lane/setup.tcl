@@ -19,7 +19,7 @@ set pin_channel 8.0
 set min_row_width 14.0
 
 # placed standard-cell area with taps, taken from the first placed netlist
-set placed_cell_area 5030.0
+set placed_cell_area 4580.0
 
 # pins
 set pin_layer M5
