@@ -28,34 +28,34 @@ lane's abstract, and from three settings of the top:
 ======================= ========= ========== ===========================================
 Dimension               Asked     Placed     Reason
 ======================= ========= ========== ===========================================
-channel                 9 um      10.422 um  a tapped row of buffers between 1 um halos
-port column             30 um     31.158 um  265 south pins and their first registers
+channel                 9 um      10.044 um  a tapped row of buffers between 1 um halos
+port column             30 um     30.780 um  265 south pins and their first registers
 spine                   40 um     40.230 um  horizontal wiring of the top, see below
 ======================= ========= ========== ===========================================
 
 Each lane's x origin is rounded up to a multiple of 1.728 um, the common
 multiple of the 0.054 um site and of the M1, M3, M5 and M7 pitches, so the
 lanes sit on the placement grid and their M5 pins on the top's tracks. The
-north row starts on a row boundary. With the lane of 141.642 x 141.480 um
+north row starts on a row boundary. With the lane of 138.564 x 138.780 um
 this gives:
 
 =================== =================================================== ============
 Side                Sum                                                 Length
 =================== =================================================== ============
-width               4 lanes + 2 channels + port column                  618.570 um
-height              2 lanes + spine                                     323.190 um
+width               4 lanes + 2 channels + port column                  605.124 um
+height              2 lanes + spine                                     317.790 um
 =================== =================================================== ============
 
-The aspect ratio is 1.91. The outline grows with the lane and is fixed at RTL
+The aspect ratio is 1.90. The outline grows with the lane and is fixed at RTL
 freeze.
 
 Port column
 -----------
 
 The south edge holds 265 pins: 130 of the fill port, 69 of the point port and
-66 of the result port. They alternate between M3 and M5 tracks, 0.110 um
+66 of the result port. They alternate between M3 and M5 tracks, 0.109 um
 apart, which puts any two pins of one layer at least four tracks apart. With
-1 um left free at each side the pins need the 31.2 um of the column. The
+1 um left free at each side the pins need the 30.8 um of the column. The
 column's lower half is a placement region for the port registers, so the
 fill, point and result logic stands beside its pins. The upper half stays
 free for the buffers that carry the buses to the spine.
@@ -63,7 +63,8 @@ free for the buffers that carry the buses to the spine.
 South pin order
 ---------------
 
-The pins run west to east from x = 294.705 um to 323.865 um. Odd positions
+The pins run west to east across the port column, which spans x = 287.2 um
+to 318.0 um. Odd positions
 are on M3 and even positions on M5.
 
 ========== ===========================================
@@ -95,8 +96,8 @@ bus register, the drain reads to the column stages, and the point counts and
 status back to the register slave. M4 and M6 give about 36 tracks per um, so
 half of them take these wires in about 22 um. The rest of the 40 um covers
 the halos, the lane pins' turn into the spine and the router's margin.
-Global routing of the placed top uses 17.1% of M4 and 15.2% of M6 and ends
-without overflow. The fullest spot, at the east edge of the column stage of
+A trial global routing of the placed top at commit cf9203c used 17.1% of M4
+and 15.2% of M6 and ended without overflow. The fullest spot, at the east edge of the column stage of
 lane column 0, asks for 119% of what detailed routing can fill, and 0.6% of
 the die is above 100%.
 
@@ -177,28 +178,27 @@ figures below are therefore estimates.
 Placed results
 --------------
 
-The figures come from the synthesized top at a point interval of 11 and
-from the lane views above. The run read the functional constraints with
-the scan data ports given a four-cycle path, the shift period, in place of
-their functional budget.
+The figures come from ``make place-top`` at commit d782817 (RTL at a point
+interval of 10, four threads), with the lane views above and the committed
+functional constraints, in which the scan data ports have a four-cycle path,
+the shift period.
 
 ============================================== ==================================
 Figure                                         Value
 ============================================== ==================================
-cells after synthesis                          10,619
-cells after placement, without taps           20,420, of them 13,278 buffers
-                                               and inverters
-taps                                           8,850
-cell area, taps included                       3,326 um2
-WNS, TNS after timing-driven placement         +9.5 ps, 0 ps
-WNS, TNS after legalization                    -38.2 ps, -76.3 ps
-WNS, TNS after repair_timing                   +38.5 ps, 0 ps
-worst path                                     ``gen_lane[3].lane_dr_data[0]`` to
-                                               ``u_reduce.gen_column[3].column_sum[47]``
-run time on 6 threads                          floorplan 5 s, grid 9 s, placement 27 s
+cells after synthesis                          10,565
+cells after placement, without taps           20,082
+taps                                           8,720
+cell area, taps included                       3,292 um2
+WNS, TNS after timing-driven placement         +10.8 ps, 0 ps
+WNS, TNS after legalization                    -127.0 ps, -254.5 ps
+WNS, TNS after repair_timing                   +54.9 ps, 0 ps
+worst path                                     ``gen_lane[5].lane_dr_data[0]`` to
+                                               ``u_reduce.gen_column[1].column_sum[47]``
+run time on 4 threads                          floorplan 4 s, placement 28 s
 ============================================== ==================================
 
-With the scan ports timed at 40% of the period in functional mode, the same
-netlist places at -130.3 ps and -1,480 ps TNS. The worst
-paths then run from the scan outputs of lanes 3 and 7 to the west pins,
-which no functional budget can reach from the east end.
+An earlier run that timed the scan ports at 40% of the period in functional
+mode placed at -130.3 ps, with the worst paths from the scan outputs of
+lanes 3 and 7 to the west pins, which no one-cycle budget can reach from the
+east end.
