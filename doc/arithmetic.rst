@@ -129,6 +129,8 @@ With ``p00`` at ``(lrow, col)``, ``p01`` at ``(lrow, col + 1)``, ``p10`` at
     gxs = rnd(sum(gx_k * w_k), 4)                               s Q11.4
     gys = rnd(sum(gy_k * w_k), 4)                               s Q11.4
 
+The weights add up to 256, so ``|gxs|`` and ``|gys|`` are at most ``2^14``.
+
 Residual and Huber weight
 -------------------------
 

@@ -146,11 +146,24 @@ The issue unit reads point ``k`` at cycle ``k * POINT_INTERVAL`` after the
 start beat and stops after the lane's point count. Each later unit takes one
 point at most every POINT_INTERVAL cycles and has a fixed latency, so no
 unit stalls. ``done`` rises when the last point has left the accumulator.
-The path from the point store read to the accumulators is at most 60
-cycles at POINT_INTERVAL 8.
+The path from the point-store read to the accumulators is at most 60
+cycles.
 
-Products are computed by multipliers shared over the interval. A unit with
-``N`` products of one kind instantiates ``ceil(N / POINT_INTERVAL)``
-multipliers and selects their operands by phase, so a longer interval gives
-fewer multipliers. A product of two 16-bit operands takes one stage; a wider
-one takes two.
+Products are computed by multipliers shared over the interval, with their
+operands selected by phase, so a longer interval gives fewer multipliers:
+
+============================ ===================== ======================
+Products                     Multipliers           Unit
+============================ ===================== ======================
+rotation and translation     2 below 9, 1 from 9   projection
+21 Hessian terms             ceil(21 / interval)   accumulator
+squares and gradient gains   1                     Jacobian
+cross products               ceil(6 / interval)    Jacobian, with the
+                                                   depth product from 11
+============================ ===================== ======================
+
+A product of two 16-bit operands takes one stage and a wider one takes two.
+The lane is bit-exact at every interval from 6 to 12. Each unit checks at
+elaboration that its schedule fits the interval, so a shorter interval does
+not build. The path from the point-store read to the last sum is 48 cycles
+at an interval of 6, 49 from 7 to 10 and 52 at 11 and 12.
