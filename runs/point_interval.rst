@@ -2,8 +2,8 @@ Lane size and POINT_INTERVAL
 ============================
 
 The first synthesis of the complete lane at the default interval of 8 gave
-32,448 cells (5,528 flops, 12.3% SLVT), 25% over the lane's estimate of
-26,000 cells. A quarter of the cells are the inverters that ASAP7's
+32,448 cells (5,528 flops, 12.3% SLVT), and 32,587 cells at commit 105499b,
+25% over the lane's estimate of 26,000 cells. A quarter of the cells are the inverters that ASAP7's
 ``DFFHQN`` flops need on their output, and the accumulator's 29 sums of 48
 bits with their product registers are the largest unit (about 11,000 cells
 alone).

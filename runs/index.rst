@@ -1,0 +1,151 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner
+(SS) in functional mode with 5% derates and 30 ps of uncertainty, with ideal
+clocks before the clock tree. Hold, overflow and DRC are blank where the run
+did not reach the stage that measures them. Records of the runs are in the
+files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 105499b
+     - lane
+     - synthesis, interval 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,587
+     - 
+     - :doc:`point_interval`
+   * - 2
+     - 54fded9
+     - lane
+     - placement, interval 8
+     - +30.4
+     - 0
+     - 
+     - 
+     - 
+     - 39,801
+     - 5,562
+     - :doc:`lane_placement`
+   * - 3
+     - 43599d4
+     - top
+     - placement
+     - -315.7
+     - -19,049
+     - 
+     - 801
+     - 
+     - 15,618
+     - 2,453
+     - :doc:`top_placement`
+   * - 4
+     - e7f20a9
+     - lane
+     - synthesis, intervals 7 to 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,621 at 11
+     - 
+     - :doc:`point_interval`
+   * - 5
+     - cf9203c
+     - top
+     - placement, interval 11
+     - +38.5
+     - 0
+     - 
+     - 0
+     - 
+     - 20,420
+     - 3,326
+     - :doc:`top_placement`
+   * - 6
+     - 5180b33
+     - lane
+     - synthesis, intervals 8 to 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,973 at 10
+     - 
+     - :doc:`point_interval`
+   * - 7
+     - d782817
+     - lane
+     - placement, interval 10
+     - +27.8
+     - 0
+     - 
+     - 
+     - 
+     - 31,391
+     - 4,620
+     - this page
+   * - 8
+     - d782817
+     - top
+     - placement, interval 10
+     - +54.9
+     - 0
+     - 
+     - 
+     - 
+     - 20,082
+     - 3,292
+     - :doc:`/floorplan`
+
+Cells are placed standard cells without taps (synthesized cells for the
+synthesis runs). Area is the standard-cell area with taps.
+
+Runs 7 and 8
+------------
+
+These are the figures of the README. The lane was synthesized at
+POINT_INTERVAL 10 (25,973 cells, 4,993 flops, 13.3% SLVT) and placed in a
+core of 136.404 x 136.620 um at 53.3% utilization, with eight scan chains of
+624 or 625 flops. Its placed netlist is equivalent to the RTL with
+``scan_en`` held at 0. The top was placed in a die of 605.124 x 317.790 um
+with the lane's views from run 7. The SLVT share of the placed netlists is
+8.6% in the lane and 0.3% at the top.
+
+Neither level has a clock tree or routing in these runs, so hold, clock
+transition, revision B violations, IR drop, DRC and LVS are not measured.
+The lane's SRAMs have a typical view only, so every figure that rests on
+their timing is an estimate.
+
+Lines from the lane's placement log::
+
+    outline: core 136.404 x 136.620 um, die 138.564 x 138.780 um, for 4580.0 um2 of cells at 53%
+    3_place: 31391 cells and 1484 taps, cell area 4620.3 um2, row area 8673.0 um2, utilization 53.3%
+    timing at 3_place: WNS 27.8 ps, TNS 0.0 ps, 0 slew, 0 capacitance and 0 fanout violations
+
+and from the top's::
+
+    outline: die 605.124 x 317.790 um, lanes 138.564 x 138.780 um
+    spacing: channels 10.044 um, port column 30.780 um, spine 40.230 um
+    timing at 3_place: WNS 54.9 ps, TNS 0.0 ps, 0 slew, 0 capacitance and 0 fanout violations
