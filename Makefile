@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help mutants-top synth-lane synth-top eqcheck-lane eqcheck-lane-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
+.PHONY: help mutants-top synth-lane synth-top eqcheck-lane eqcheck-lane-placed eqcheck-top eqcheck-top-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
 
 comma := ,
 empty :=
@@ -36,6 +36,8 @@ help:
 	@echo "synth-lane synth-top     synthesis of each level"
 	@echo "eqcheck-lane             equivalence of the lane's synthesized netlist with the RTL"
 	@echo "eqcheck-lane-placed      the same for the placed netlist (LANE_PLACED_NETLIST)"
+	@echo "eqcheck-top              equivalence of the top's synthesized netlist with the RTL, lanes as boxes"
+	@echo "eqcheck-top-placed       the same for the placed top (TOP_PLACED_NETLIST)"
 	@echo "bench                    sign-off's design and bench checks on both levels"
 	@echo "mutants-top              sign-off's mutants over every module"
 	@echo "early                    sign-off's early checks on both levels"
@@ -48,6 +50,10 @@ synth-top: $(TOP_SYNTH_NETLIST)
 eqcheck-lane: $(BUILD)/eqcheck/lane_synth/verdict
 	@cat $<
 eqcheck-lane-placed: $(BUILD)/eqcheck/lane_placed/verdict
+	@cat $<
+eqcheck-top: $(BUILD)/eqcheck/top_synth/verdict
+	@cat $<
+eqcheck-top-placed: $(BUILD)/eqcheck/top_placed/verdict
 	@cat $<
 
 # sign-off
