@@ -29,6 +29,9 @@ a register. The external delays assumed for each port are in :doc:`budgets`.
 Test
 ----
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0. In shift mode both
+In functional mode ``scan_en`` and ``test_mode`` must be 0. The scan outputs
+then show the last flop of each chain and have no function, so they must
+not be used. The functional constraints give the scan ports the four-cycle
+timing of the shift mode. In shift mode both
 are 1 and both clock ports are driven at 250 MHz or slower. The scan chains
 are listed in the hand-off with their lengths.
