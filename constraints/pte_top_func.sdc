@@ -70,8 +70,9 @@ set_output_delay {*}$register -min 0 $axi_outputs
 
 # scan ports
 # scan data moves only while scan_en is 1, which this mode holds at 0, so these paths
-# carry no functional data here: equivalence with scan_en at 0 and the scan ports
-# removed proves it. They get the shift period of four cycles, because the far lanes'
+# carry no functional data here. The equivalence proofs of both levels hold scan_en at 0
+# with the scan inputs free, which shows it for the inputs, and the scan outputs have no
+# function in this mode. They get the shift period of four cycles, because the far lanes'
 # chains cannot meet a one-cycle budget from the west edge.
 set scan_data_inputs [get_ports {scan_in[*]}]
 set scan_data_outputs [get_ports {scan_out[*]}]
