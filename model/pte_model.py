@@ -443,7 +443,7 @@ class Case:
         if len(self.poses) != self.iterations or len(self.expect) != self.iterations:
             raise ValueError("poses.hex or expect.hex does not match the iteration count")
 
-        # optional: every lane's own sums in the first iteration
+        # every lane's own sums in the first iteration, where the case has them
         self.lane_sums = None
         lanes_path = os.path.join(directory, "lanes.hex")
         if os.path.exists(lanes_path):

@@ -18,7 +18,7 @@ module pte_tb;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
-  // an iteration source from this value on is one lane's own sums; -1 is an iteration with no points
+  // sources from this value up are one lane's own sums, and -1 is an iteration with no points
   localparam int LANE_SOURCE = 1000;
 
   // the start, the pose broadcast, the lane pipeline and the drain
