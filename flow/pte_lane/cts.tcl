@@ -4,10 +4,11 @@ foreach library {design checks reports scan clock repair} {
   source $flow_dir/lib/$library.tcl
 }
 
-# Hold is repaired at the fast corner too, where the memories' inputs are tightest, and 10 ps past
-# the usual margin, because the extracted routes took up to 10 ps of it at that corner.
+# Hold is repaired at the fast corner too, where the memories' inputs are tightest, and 15 ps past
+# the usual margin, because sign-off found up to 16 ps less hold slack at that corner than the
+# extracted routes showed here.
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + 10}]
+set hold_target [expr {$hold_margin + 15}]
 restore_stage 3_place $::env(FLOW_SDC) $timing_corners
 
 # The platform's clock wire values are those of M2, far above the M5 that the tree is routed on.

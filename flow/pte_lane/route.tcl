@@ -5,7 +5,7 @@ foreach library {design checks reports scan clock repair} {
 }
 
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + 10}]
+set hold_target [expr {$hold_margin + 15}]
 set ::clock_tree_built 1
 restore_stage 4_cts $::env(FLOW_SDC) $timing_corners
 set_propagated_clock [all_clocks]
