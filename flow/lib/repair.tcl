@@ -1,14 +1,20 @@
 # Every input port that reaches logic other than a buffer gets a buffer of its own beside the pin,
-# so that the lane's inputs load the top's wires with one known pin each. The buffer and the port's
-# net are kept from later repairs, which would otherwise take the buffer out again. The clock port
-# is passed over only because it drives the tree's root buffer by then.
+# so that the lane's inputs load the top's wires with one known pin each. Every input's net and
+# buffers, new or not, are kept from later repairs, which would otherwise take a buffer out again.
 proc buffer_bare_inputs {buffer_cell} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL" ||
+        [$bterm getName] in $clock_ports} {
       continue
     }
     set bare 0
@@ -17,19 +23,19 @@ proc buffer_bare_inputs {buffer_cell} {
         set bare 1
       }
     }
-    if {!$bare} {
-      continue
+    if {$bare} {
+      set box [$bterm getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [$core yMin]]
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] \
+        -buffer_name [$bterm getName]_input
+      lappend buffered [$bterm getName]
     }
-    set box [$bterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [$core yMin]]
-    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] -buffer_name [$bterm getName]_input
     set port_net [$bterm getNet]
     $port_net setDoNotTouch 1
     foreach term [$port_net getITerms] {
       [$term getInst] setDoNotTouch 1
     }
-    lappend buffered [$bterm getName]
   }
   puts "port buffers: [llength $buffered] inputs buffered ([join $buffered { }])"
 }
