@@ -70,8 +70,10 @@ of issue plus an overhead, which must be at most 104 cycles. The overhead is
 the start and the pose broadcast (at most 8 cycles), the lane pipeline from
 the point-store read to the accumulators (at most 60 cycles at an interval
 of 8), the wait for the last lane's ``done``, and the 29-cycle drain with its
-6-cycle latency to ``result_data``. At an interval of 8 an iteration takes
-about 4,200 cycles. The workload run of the testbench measures it and prints
+latency to ``result_data``. At an interval of 8 an iteration takes about
+4,200 cycles. The latency does not depend on the data: at the chosen
+interval of 10, an iteration over a full tile takes exactly 5,209 cycles
+with ``result_ready`` held high, an overhead of 89 cycles. The workload run of the testbench measures it and prints
 ``FIGURE iteration_cycles`` and ``FIGURE point_interval``.
 
 Power

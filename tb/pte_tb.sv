@@ -24,6 +24,10 @@ module pte_tb;
   // the start, the pose broadcast, the lane pipeline and the drain
   localparam int ITERATION_OVERHEAD = 104;
 
+  // the fixed latency of a full tile at the interval chosen for the design
+  localparam int CHOSEN_INTERVAL = 10;
+  localparam int CHOSEN_ITERATION_CYCLES = 5209;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -892,6 +896,9 @@ module pte_tb;
         iteration_cycles[0] > 512 * point_interval + ITERATION_OVERHEAD)
       fail($sformatf("first iteration took %0d cycles, not 512 points at interval %0d and at most %0d more",
                      iteration_cycles[0], point_interval, ITERATION_OVERHEAD));
+    if (point_interval == CHOSEN_INTERVAL && iteration_cycles[0] != CHOSEN_ITERATION_CYCLES)
+      fail($sformatf("first iteration took %0d cycles, not the fixed %0d at interval %0d",
+                     iteration_cycles[0], CHOSEN_ITERATION_CYCLES, CHOSEN_INTERVAL));
     $display("FIGURE iteration_cycles %0d", iteration_cycles[0]);
     $display("FIGURE point_interval %0d", point_interval);
   endtask
