@@ -118,9 +118,24 @@ files named in the last column.
      - 20,082
      - 3,292
      - :doc:`/floorplan`
+   * - 9
+     - dc8551e
+     - lane
+     - routed (trial, not in CI)
+     - +33.4
+     - 0
+     - +8.2
+     - 0
+     - 1
+     - 35,532
+     - 
+     - :doc:`lane_route`
 
 Cells are placed standard cells without taps (synthesized cells for the
-synthesis runs). Area is the standard-cell area with taps.
+synthesis runs, routed cells for run 9). Area is the standard-cell area with
+taps. Run 9's slack and hold are sign-off's own figures (setup at SS, hold at
+FF, extracted parasitics), and its DRC column is the router's violation
+count.
 
 Runs 7 and 8
 ------------

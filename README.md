@@ -14,9 +14,12 @@ the lane (`pte_lane`, hardened once and placed eight times) and the top
 
 ![placed top level](runs/images/top_placed.png)
 
-The design is **not signed off**. It has been taken through placement at
-both levels. Routing, clock trees and the full sign-off run are the next
-steps, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size and
+meet timing there. A trial of the lane's clock tree and routing (run 9 of
+`runs/index.rst`) passes sign-off's slack, electrical and clock checks and
+leaves one router violation between the stacked point memories. The top's
+clock tree and routing and the full sign-off runs are the next steps, and
+every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
