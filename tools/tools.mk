@@ -65,6 +65,7 @@ $(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs.stamp $(SYNTH_LIBS)
 # checker refuses both a path through a link and inputs in its working folder. The scan outputs are taken
 # off both designs, since the stitched chains drive them and the RTL ties them low. Where the reference has
 # an x (a read past the end of an array), the netlist may hold any value there.
+EQUIV_BUILD := $(BUILD)/eqcheck
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 TOP_PLACED_NETLIST ?= $(TOP_DIR)/3_place.v
 
