@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help mutants-top synth-lane synth-top eqcheck-lane eqcheck-lane-placed eqcheck-top eqcheck-top-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
+.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
 
 comma := ,
 empty :=
@@ -34,10 +34,10 @@ CHECK_FLOORPLAN ?= check-floorplan
 
 help:
 	@echo "synth-lane synth-top     synthesis of each level"
-	@echo "eqcheck-lane             equivalence of the lane's synthesized netlist with the RTL"
-	@echo "eqcheck-lane-placed      the same for the placed netlist (LANE_PLACED_NETLIST)"
-	@echo "eqcheck-top              equivalence of the top's synthesized netlist with the RTL, lanes as boxes"
-	@echo "eqcheck-top-placed       the same for the placed top (TOP_PLACED_NETLIST)"
+	@echo "equiv-lane               equivalence of the lane's synthesized netlist with the RTL"
+	@echo "equiv-lane-placed        the same for the placed netlist (LANE_PLACED_NETLIST)"
+	@echo "equiv-top                equivalence of the top's synthesized netlist with the RTL, lanes as boxes"
+	@echo "equiv-top-placed         the same for the placed top (TOP_PLACED_NETLIST)"
 	@echo "bench                    sign-off's design and bench checks on both levels"
 	@echo "mutants-top              sign-off's mutants over every module"
 	@echo "early                    sign-off's early checks on both levels"
@@ -47,13 +47,13 @@ help:
 synth-lane: $(LANE_SYNTH_NETLIST)
 synth-top: $(TOP_SYNTH_NETLIST)
 
-eqcheck-lane: $(BUILD)/eqcheck/lane_synth/verdict
+equiv-lane: $(EQUIV_BUILD)/lane_synth/verdict
 	@cat $<
-eqcheck-lane-placed: $(BUILD)/eqcheck/lane_placed/verdict
+equiv-lane-placed: $(EQUIV_BUILD)/lane_placed/verdict
 	@cat $<
-eqcheck-top: $(BUILD)/eqcheck/top_synth/verdict
+equiv-top: $(EQUIV_BUILD)/top_synth/verdict
 	@cat $<
-eqcheck-top-placed: $(BUILD)/eqcheck/top_placed/verdict
+equiv-top-placed: $(EQUIV_BUILD)/top_placed/verdict
 	@cat $<
 
 # sign-off
@@ -88,7 +88,7 @@ signoff: $(LANE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
-CI_STEPS := bench-lane bench-top mutants-top $(PLACE_LANE) eqcheck-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
+CI_STEPS := bench-lane bench-top mutants-top $(PLACE_LANE) equiv-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
 
 ci:
 	@passed=0; failed=0; \
