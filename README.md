@@ -76,10 +76,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's design and bench checks on both levels, the lane's layout
-through placement, the equivalence proof of the placed lane against the RTL,
-sign-off's early checks on both levels and the floorplan check. Other
-targets: `make synth-lane synth-top place-lane place-top views-lane` and
+It runs sign-off's design and bench checks on both levels, sign-off's
+mutants over every module, the lane's layout through placement, the
+equivalence proof of the placed lane against the RTL, sign-off's early checks
+on both levels and the floorplan check, and closes with a line
+`N passed, N failed` counting those steps. Other targets:
+`make synth-lane synth-top place-lane place-top views-lane`, the equivalence
+proofs `make equiv-lane equiv-top equiv-top-placed`, the lane's trial clock
+tree and routing `make cts-lane grt-lane route-lane final-lane`, and
 `make signoff` (every level, every check).
 
 `build/` holds every generated file and is never committed.
