@@ -135,3 +135,11 @@ $(BUILD)/eqcheck/%/verdict: $(BUILD)/eqcheck/%/inputs.stamp $(SYNTH_LIBS)
 	  tail -3 equivalence.log; echo "equivalence of $(EQUIV_TOP): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	  test $$status -eq 0
 	@grep -h 'Verdict' $(EQUIV_DIR)/$*/equivalence.log > $@
+
+# four-state run of the top from reset
+# the cell models' timing blocks are left out, since the bench checks values and not delays
+FOURSTATE_SEED ?= 1
+
+fourstate-sim:
+	SIM_COMMAND="$(SIM) sim --top fourstate_tb --seed $(FOURSTATE_SEED) --threads 2 --build-threads 2 \
+	  --timescale 1ns/1ps -nospecify" OUT=$(BUILD)/fourstate tests/fourstate/run.sh
