@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top early early-lane early-top ci signoff FORCE
+.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top early early-lane early-top fourstate fourstate-sim ci signoff FORCE
 
 comma := ,
 empty :=
@@ -41,6 +41,7 @@ help:
 	@echo "bench                    sign-off's design and bench checks on both levels"
 	@echo "mutants-top              sign-off's mutants over every module"
 	@echo "early                    sign-off's early checks on both levels"
+	@echo "fourstate                four-state run of the top, no unknown control output after reset"
 	@echo "ci                       the whole CI sequence"
 	@echo "signoff                  full sign-off of the lane, then the top"
 
@@ -55,6 +56,8 @@ equiv-top: $(EQUIV_BUILD)/top_synth/verdict
 	@cat $<
 equiv-top-placed: $(EQUIV_BUILD)/top_placed/verdict
 	@cat $<
+
+fourstate: fourstate-sim
 
 # sign-off
 # each run gets its own folder, which sign-off empties first
