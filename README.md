@@ -47,7 +47,8 @@ ideal clocks and the SRAMs' typical-only timing view, so they are estimates.
 | static IR drop | 1.0% lane, 2.0% top | not measured | |
 | scan | 8 chains a lane, 4 at the top | 8 x 624-625 in the lane, 4 at the top | 7, 8 |
 | testbench | self-checking, BENCH PASS | 11 runs pass; mutants 2 survivors, bars met | CI |
-| equivalence | placed lane equal to the RTL | proved (scan_en at 0) | 7 |
+| equivalence | placed netlists equal to the RTL | lane and top proved (scan_en at 0) | 7, 8 |
+| four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | aed4d27 |
 
 ## Layout of the repository
 
