@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top early early-lane early-top fourstate fourstate-sim ci signoff FORCE
+.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top early early-lane early-top fourstate fourstate-sim scan-lane ci signoff FORCE
 
 comma := ,
 empty :=
@@ -42,6 +42,7 @@ help:
 	@echo "mutants-top              sign-off's mutants over every module"
 	@echo "early                    sign-off's early checks on both levels"
 	@echo "fourstate                four-state run of the top, no unknown control output after reset"
+	@echo "scan-lane                scan shift through every chain of the placed lane (LANE_PLACED_NETLIST)"
 	@echo "ci                       the whole CI sequence"
 	@echo "signoff                  full sign-off of the lane, then the top"
 
@@ -58,6 +59,13 @@ equiv-top-placed: $(EQUIV_BUILD)/top_placed/verdict
 	@cat $<
 
 fourstate: fourstate-sim
+
+# the placed netlist is taken as it stands, and a missing one fails the run
+SCAN_JOBS ?= 4
+
+scan-lane:
+	python3 tests/scan/run_scan.py --netlist $(LANE_PLACED_NETLIST) --chains $(BUILD)/lane/scan_chains.txt \
+	  --work $(BUILD)/scan/lane --jobs $(SCAN_JOBS)
 
 # sign-off
 # each run gets its own folder, which sign-off empties first
