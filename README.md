@@ -45,7 +45,7 @@ ideal clocks and the SRAMs' typical-only timing view, so they are estimates.
 | max transition | 160 ps data, 100 ps clock | placed data nets clean; clock not built | 7, 8 |
 | hold buffers | under 8% of cell area | not measured | |
 | static IR drop | 1.0% lane, 2.0% top | not measured | |
-| scan | 8 chains a lane, 4 at the top | 8 x 624-625 in the lane, 4 at the top | 7, 8 |
+| scan | 8 chains a lane, 4 at the top | 8 x 624-625 in the lane, shifted in simulation (`make scan-lane`); 4 at the top, not simulated | 7, 8 |
 | testbench | self-checking, BENCH PASS | 11 runs pass; mutants 2 survivors, bars met | CI |
 | equivalence | placed netlists equal to the RTL | lane and top proved (scan_en at 0) | 7, 8 |
 | four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | aed4d27 |
