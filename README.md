@@ -8,7 +8,7 @@ the 29 sums of the normal equations (21 Hessian terms, 6 gradient terms, the
 residual energy and the point count) on a 64-bit result stream. Eight
 identical lanes, each with a 16-row band of the tile in four SRAM banks and
 512 points in two more, project, sample and accumulate one point every
-eight cycles. The block is implemented in ASAP7 at 1.0 GHz as two levels:
+ten cycles (POINT_INTERVAL). The block is implemented in ASAP7 at 1.0 GHz as two levels:
 the lane (`pte_lane`, hardened once and placed eight times) and the top
 (`pte_top`), with 48 SRAM macros in all.
 
@@ -41,8 +41,8 @@ ideal clocks and the SRAMs' typical-only timing view, so they are estimates.
 | channels between lanes | at most 12 um | 10.0 um | 8 |
 | outline | about 2:1 | 605.1 x 317.8 um (1.90) | 8 |
 | layers | lane M1-M6, top M1-M7, M8-M9 power | grids and pins within them; not routed | 7, 8 |
-| hold, 5 ps uncertainty | met at SS and FF | not measured (no clock tree) | |
-| max transition | 160 ps data, 100 ps clock | placed data nets clean; clock not built | 7, 8 |
+| hold, 5 ps uncertainty | met at SS and FF | lane trial route +8.2 ps at FF; top not measured (no clock tree) | 9 |
+| max transition | 160 ps data, 100 ps clock | placed data nets clean; lane trial route 134 ps data, 68 ps clock | 7, 8, 9 |
 | hold buffers | under 8% of cell area | not measured | |
 | static IR drop | 1.0% lane, 2.0% top | not measured | |
 | scan | 8 chains a lane, 4 at the top | 8 x 624-625 in the lane, shifted in simulation (`make scan-lane`); 4 at the top, not simulated | 7, 8 |
