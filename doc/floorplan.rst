@@ -187,7 +187,7 @@ the shift period.
 Figure                                         Value
 ============================================== ==================================
 cells after synthesis                          10,565
-cells after placement, without taps           20,082
+cells after placement, without taps            20,082
 taps                                           8,720
 cell area, taps included                       3,292 um2
 WNS, TNS after timing-driven placement         +10.8 ps, 0 ps
