@@ -30,3 +30,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
+
+# the lane outline fixed at RTL freeze, 138.996 x 139.320 um, sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19360
+max = 19370

@@ -67,3 +67,9 @@ top_supply_layer = "M9"
 figure = "iteration_overhead_cycles"
 value = "bench_iteration_cycles - 512 * bench_point_interval"
 max = 104
+
+# the top outline fixed at RTL freeze, 605.556 x 318.870 um (1.90:1), eight lanes with 9.6 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 193050
+max = 193140
