@@ -65,12 +65,13 @@ fourstate: fourstate-sim
 
 # the netlist is taken as it stands, and a missing one fails the run
 scan-lane:
-	python3 tests/scan/run_scan.py --netlist $(LANE_PLACED_NETLIST) --chains $(BUILD)/lane/scan_chains.txt \
+	python3 tests/scan/run_scan.py --netlist $(LANE_PLACED_NETLIST) --chains $(LANE_CHAINS) \
 	  --work $(BUILD)/scan/lane --simulator "$(SCAN_LANE_SIM)"
 
 # the lane's netlist stands in each of the top's eight lane instances
+LANE_CHAINS ?= $(BUILD)/lane/scan_chains.txt
 TOP_CHAINS ?= $(BUILD)/top/scan_chains.txt
-SCAN_TOP_INPUTS = --netlist $(LANE_PLACED_NETLIST) --chains $(BUILD)/lane/scan_chains.txt \
+SCAN_TOP_INPUTS = --netlist $(LANE_PLACED_NETLIST) --chains $(LANE_CHAINS) \
   --top-netlist $(TOP_PLACED_NETLIST) --top-chains $(TOP_CHAINS) --simulator "$(SCAN_TOP_SIM)"
 
 scan-top:
@@ -114,7 +115,7 @@ early-top: $(TOP_SYNTH_NETLIST) views-lane
 SIGNOFF_BUILD := final-lane views-lane final-top
 SIGNOFF_STEPS := signoff-lane signoff-top bumps-top scan-lane scan-top fourstate flat-timing metrics-lane metrics-top
 ROUTED_NETLISTS = LANE_PLACED_NETLIST=$(LANE_DIR)/6_final.v TOP_PLACED_NETLIST=$(TOP_DIR)/6_final.v \
-  TOP_CHAINS=$(TOP_DIR)/4_cts_scan_chains.txt
+  LANE_CHAINS=$(LANE_DIR)/4_cts_scan_chains.txt TOP_CHAINS=$(TOP_DIR)/4_cts_scan_chains.txt
 
 signoff-lane:
 	signoff run signoff/pte_lane.toml --out $(BUILD)/signoff/pte_lane -j $(SIGNOFF_JOBS)

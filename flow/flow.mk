@@ -42,9 +42,10 @@ $(LANE_DIR)/3_place.stamp: $(LANE_DIR)/2_pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/p
 $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def $(LANE_DIR)/3_place.v $(LANE_DIR)/scan_chains.txt &: $(LANE_DIR)/3_place.stamp
 	$(call lane_stage,3_place,place)
 
-$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl flow/pte_lane/cts.tcl FORCE
+$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb $(LANE_DIR)/scan_chains.txt $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl \
+  flow/lib/restitch.tcl flow/pte_lane/cts.tcl FORCE
 	$(content_stamp)
-$(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def &: $(LANE_DIR)/4_cts.stamp
+$(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def $(LANE_DIR)/4_cts_scan_chains.txt &: $(LANE_DIR)/4_cts.stamp
 	$(call lane_stage,4_cts,cts)
 
 $(LANE_DIR)/5_1_grt.stamp: $(LANE_DIR)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl flow/pte_lane/route.tcl FORCE

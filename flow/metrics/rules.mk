@@ -15,7 +15,8 @@ METRICS_LANE_NETLIST ?= $(METRICS_LANE_SIGNOFF)/layout/final.v
 METRICS_LANE_SPEF ?= $(METRICS_LANE_SIGNOFF)/parasitics/CORNER.spef
 METRICS_TOP_NETLIST ?= $(METRICS_TOP_SIGNOFF)/layout/final.v
 METRICS_TOP_SPEF ?= $(METRICS_TOP_SIGNOFF)/parasitics/CORNER.spef
-# The revision B hold target is 10 ps plus the gap between a lane's internal hold flat and alone,
+# The revision B hold target is 5 ps (B's 10 ps of uncertainty less A's 5 ps) plus the gap between a
+# lane's internal hold flat and alone,
 # the larger of the two corners of the last flat timing run; without that run the counts fail.
 HOLD_GAP ?= $(or $(shell grep -h '^flat [A-Z]* lane_hold_gap_ps' $(BUILD)/flat/*/flat.log 2>/dev/null | \
   awk '{print $$4}' | sort -g | tail -n 1),missing)

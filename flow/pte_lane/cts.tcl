@@ -1,15 +1,14 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/pte_lane/setup.tcl
-foreach library {design checks reports scan clock repair} {
+foreach library {design checks reports scan clock repair restitch} {
   source $flow_dir/lib/$library.tcl
 }
 
-# Hold is repaired at the fast corner too, where the memories' inputs are tightest, and 15 ps past
-# the usual margin, because sign-off found up to 16 ps less hold slack at that corner than the
-# extracted routes showed here.
+# Hold is repaired at the fast corner too, where the memories' inputs are tightest, to the target
+# that setup.tcl derives.
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + 15}]
 restore_stage 3_place $::env(FLOW_SDC) $timing_corners
+unset_dont_use [get_lib_cells $hold_cells]
 
 # The platform's clock wire values are those of M2, far above the M5 that the tree is routed on.
 set_wire_rc -clock -layer M5
@@ -23,6 +22,9 @@ set memory_clocks [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
 set_propagated_clock [all_clocks]
 attach_macro_clocks $memory_clocks [lindex $clock_buffers end]
+# The chains were stitched by location before the tree; they are taken again leaf by leaf, so that
+# fewer links join two leaves and need hold padding.
+restitch_by_leaf $build_dir/scan_chains.txt $build_dir/4_cts_scan_chains.txt
 estimate_parasitics -placement
 repair_clock_nets
 buffer_bare_inputs BUFx2_ASAP7_75t_R

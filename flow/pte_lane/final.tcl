@@ -7,6 +7,7 @@ foreach library {design checks reports scan clock routing} {
 set timing_corners {SS FF}
 set ::clock_tree_built 1
 restore_stage 5_1_grt $::env(FLOW_SDC) $timing_corners
+unset_dont_use [get_lib_cells $hold_cells]
 set_propagated_clock [all_clocks]
 
 # detailed route
@@ -18,10 +19,13 @@ report_stage 5_2_route_unrepaired
 # repair on extracted routes
 # The layout tool's own repair on extracted routes, where it has one, comes as a hook from the
 # tool settings. A last detailed route restores the router's patches, which extraction drops.
-set hold_target [expr {$hold_margin + 15}]
+# Data nets are held to revision B's 120 ps during that repair, as the earlier stages' slew margin
+# holds them, so that the delay cells it adds do not leave slow nets for the ECO.
+set_max_transition 120 [current_design]
 if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
+set_max_transition 160 [current_design]
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
 report_routing 5_2_route $build_dir/reports/5_2_route_drc.rpt

@@ -5,9 +5,9 @@ foreach library {design checks reports scan clock repair} {
 }
 
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + 15}]
 set ::clock_tree_built 1
 restore_stage 4_cts $::env(FLOW_SDC) $timing_corners
+unset_dont_use [get_lib_cells $hold_cells]
 set_propagated_clock [all_clocks]
 
 # global route

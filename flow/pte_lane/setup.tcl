@@ -60,6 +60,15 @@ set place_density 0.62
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set hold_margin 10
+# Hold is repaired, at both corners, to the slack that revision B needs under revision A's
+# constraints (see the budgets chapter, Hold targets): B's hold uncertainty of 10 ps less A's 5 ps,
+# the flat-to-block gap that flat timing measured inside a lane at FF (8.4 ps, rounded up), and
+# the difference seen between this flow's extracted routes and sign-off's at FF (0.9 ps in run 12).
+set hold_margin 5
+set hold_gap 9
+set hold_extraction 1
+set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction}]
+# The platform's delay cells are barred by its *xp* pattern; hold repair may use them.
+set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 # the top reads the lane's minimum period from its view, so the routed lane keeps some setup in hand
 set setup_margin 10

@@ -5,7 +5,7 @@ foreach library {design checks reports scan clock repair regions restitch} {
 }
 
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + $hold_gap}]
+set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
 restore_stage 3_place $::env(FLOW_SDC) $timing_corners
 unset_dont_use [get_lib_cells $hold_cells]
 

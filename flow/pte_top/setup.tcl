@@ -71,10 +71,15 @@ set place_density 0.6
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set hold_margin 10
-# Hold is repaired to revision B's 10 ps plus the 8.4 ps by which flat timing found a lane's hold
-# worse than the lane alone, with the delay cells that the platform bars elsewhere, which give
-# a hold link its delay in a third of the area of a chain of buffers.
+# Hold is repaired to 19 ps (see the budgets chapter, Hold targets): 5 ps that revision B's 10 ps
+# of uncertainty adds to A's 5 ps, the 8.4 ps flat-to-block gap (rounded up), the 1.9 ps by which
+# sign-off read less hold slack than this flow's extracted routes in run 15 (rounded up), and 3 ps
+# kept for the revision B changes, which land beside the registers that hold repair pads here.
+# The delay cells that the platform bars elsewhere give a hold link its delay in a third of the
+# area of a chain of buffers.
+set hold_margin 5
 set hold_gap 9
+set hold_extraction 2
+set hold_spare 3
 set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 set leaf_window 15
