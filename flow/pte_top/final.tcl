@@ -20,7 +20,8 @@ report_stage 5_2_route_unrepaired
 # The layout tool's own repair on extracted routes, where it has one, comes as a hook from the
 # tool settings. A last detailed route restores the router's patches, which extraction drops.
 set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
-set setup_margin 0
+# Setup is kept 10 ps in hand, for the hold cells and resizing of revision B's ECO.
+set setup_margin 10
 # Data nets are held to revision B's 120 ps during that repair, as the earlier stages' slew margin
 # holds them, so that the delay cells it adds do not leave slow nets for the ECO.
 set_max_transition 120 [current_design]

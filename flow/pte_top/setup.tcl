@@ -52,7 +52,10 @@ set m6_straps {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The spine's trunk nets run up to 180 um between buffers. On M4 and M5 one of them reached 101 ps
+# against the 100 ps limit, and at global route the tree's skew read 160 ps, so clocks keep to the
+# thicker M6 and M7.
+set clock_layers M6-M7
 set top_routing_layer M7
 
 # taps
