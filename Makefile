@@ -66,16 +66,17 @@ fourstate: fourstate-sim
 # the netlist is taken as it stands, and a missing one fails the run
 scan-lane:
 	python3 tests/scan/run_scan.py --netlist $(LANE_PLACED_NETLIST) --chains $(LANE_CHAINS) \
-	  --work $(BUILD)/scan/lane --simulator "$(SCAN_LANE_SIM)"
+	  --work $(SCAN_WORK)/lane --simulator "$(SCAN_LANE_SIM)"
 
 # the lane's netlist stands in each of the top's eight lane instances
+SCAN_WORK ?= $(BUILD)/scan
 LANE_CHAINS ?= $(BUILD)/lane/scan_chains.txt
 TOP_CHAINS ?= $(BUILD)/top/scan_chains.txt
 SCAN_TOP_INPUTS = --netlist $(LANE_PLACED_NETLIST) --chains $(LANE_CHAINS) \
   --top-netlist $(TOP_PLACED_NETLIST) --top-chains $(TOP_CHAINS) --simulator "$(SCAN_TOP_SIM)"
 
 scan-top:
-	python3 tests/scan/run_scan.py $(SCAN_TOP_INPUTS) --work $(BUILD)/scan/top
+	python3 tests/scan/run_scan.py $(SCAN_TOP_INPUTS) --work $(SCAN_WORK)/top
 
 # the inputs as given must pass, and each broken copy must fail on exactly the chains it breaks
 test-scan-top:
@@ -117,22 +118,29 @@ SIGNOFF_STEPS := signoff-lane signoff-top bumps-top scan-lane scan-top fourstate
 ROUTED_NETLISTS = LANE_PLACED_NETLIST=$(LANE_DIR)/6_final.v TOP_PLACED_NETLIST=$(TOP_DIR)/6_final.v \
   LANE_CHAINS=$(LANE_DIR)/4_cts_scan_chains.txt TOP_CHAINS=$(TOP_DIR)/4_cts_scan_chains.txt
 
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-lane:
-	signoff run signoff/pte_lane.toml --out $(BUILD)/signoff/pte_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/pte_lane.toml --out $(BUILD)/signoff/pte_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/pte_top.toml --out $(BUILD)/signoff/pte_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/pte_top.toml --out $(BUILD)/signoff/pte_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
-	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || { echo "0 passed, 1 failed (layout)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || { echo "0 passed, 1 failed (layout)"; exit 1; }; \
+	echo "=== layout $$(( $$(date +%s) - start )) s"
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step $(ROUTED_NETLISTS); then \
 	    passed=$$((passed + 1)); \
+	    echo "=== $$step passed, $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "=== $$step FAILED"; \
+	    echo "=== $$step FAILED, $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -36,6 +36,33 @@ product takes two. An SRAM read leaves about 650 ps after the macro's
 view, which sign-off derates by 10%, so every path that starts or ends at
 an SRAM is an estimate until the macro has a slow-corner view.
 
+Hold targets
+------------
+
+Revision A's flow repairs hold toward revision B's needs, so that the ECO has
+little to add. Slack is measured under A's constraints, which already hold
+5 ps of hold uncertainty, so B's 10 ps asks for 5 ps more. To that the
+targets add the gap between hold inside a lane timed flat and alone (8.4 ps at
+FF, rounded up to 9 ps), and the amount by which sign-off has read less hold
+slack than the flow's last extraction. The top also keeps 3 ps for the cells
+that the ECO places beside registers that hold repair has already padded.
+
+=================================== ========= =========
+Term (ps)                           lane      top
+=================================== ========= =========
+revision B's extra uncertainty      5         5
+flat-to-block gap                   9         9
+flow against sign-off extraction    1         2
+kept for the ECO                    0         3
+hold target                         15        19
+=================================== ========= =========
+
+The extraction terms come from the lane's run 12 (26.4 ps in the flow, 25.5 ps
+at sign-off) and the top's run 15 (19.2 ps and 17.3 ps). Both levels repair to
+their target at SS and FF, with the platform's delay cells (HB1 to HB4)
+allowed in hold repair although the platform bars them elsewhere. The gap
+and its cause are traced in the flat timing record of the runs folder.
+
 Port budgets
 ------------
 

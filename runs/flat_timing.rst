@@ -16,8 +16,8 @@ of these on damaged inputs.
 
 The same session also times the lane alone with its own constraints and
 wires, and compares the worst hold slack of the paths inside one lane, flat
-and alone. That gap is the margin that revision B's hold target adds to its
-10 ps.
+and alone. That gap is the margin that the hold targets of both revisions
+add (see the budgets chapter, Hold targets).
 
 The figures below come from ``make flat-timing`` on the netlists and wires of
 sign-off runs 12 (lane) and 14 (top), at commit a8c04a5, and of runs 12 and
@@ -41,11 +41,44 @@ setup WNS of the lane alone               +15.86     +338.51    +15.86     +338.
 ========================================= ========== ========== ========== ==========
 
 The worst setup path is inside a lane, and the worst hold path at FF is inside
-lane 1. Hold inside a lane is 8.4 ps worse flat than alone at FF. Alone, the
-lane's clock enters as its constraints describe it; flat, it comes through
-the top's tree, and the paths that lose the 8.4 ps were not traced further.
-Revision B's hold target is therefore 18.4 ps (10 ps plus the gap), and the
-layout metrics take that figure from this run. The lane's
-flow repairs hold to 25 ps, which covers it. All three extraction files of a
-level are one extraction, so the corners differ in their libraries alone. The worst paths of each group are in the
-run's ``build/flat/SS`` and ``build/flat/FF`` folders.
+lane 1. All three extraction files of a level are one extraction, so the
+corners differ in their libraries alone. The worst paths of each group are in
+the run's ``build/flat/SS`` and ``build/flat/FF`` folders.
+
+The 8.4 ps hold gap
+-------------------
+
+The gap of runs 12 and 15 was traced in sessions that load the same netlists,
+wires and constraints as ``make flat-timing`` (FF, commit 3e32acd), with the
+worst hold paths between each lane's own registers listed lane by lane:
+
+================================ ============ ============ ============ =========
+Endpoint (lanes 0, 2 to 7 alike)  lane alone   lane 0       lane 1       lane 2
+================================ ============ ============ ============ =========
+``...tilt_mult...result[43]/D``   +34.43       +34.43       **+17.11**   +34.43
+``u_residual.pr[3]/SI``           +25.52       +25.52       +25.52       +25.52
+``u_jacobian.iz_hold[11]/SI``     +25.61       +25.61       +25.61       +25.61
+================================ ============ ============ ============ =========
+
+Every path inside a lane has the same slack flat and alone, to 0.01 ps, with
+one exception. The tree that the top builds in front of a lane's clock pin is
+common to launch and capture, and clock reconvergence pessimism removal takes
+it out (37.8 ps flat against 9.8 ps alone on the path below), while the
+branches inside the lane keep the same delays and transitions. The exception
+is one endpoint in lane 1, ``result[43]`` of the tilt multiplier, fed by the
+full adder ``_39770_`` from ``low_reg[36]``. There the timer's stored delay of
+the adder's A to SN arc is -7.40 ps, against +8.75 ps on the same arc in the
+lane alone and in the seven other lanes. Its own delay calculation of that arc
+(``report_dcalc -min``) gives 9.22 ps in lane 1 as in lane 0, and the timing
+graph's arc delays for lane 1 read -7.04:12.06 ps (min:max) where lane 0 reads
+9.21:9.62 ps. The figure does not move with the thread count, the order in
+which the lanes' wires are read, leaving out the top's wires, or the lane
+identifiers' constants. It is therefore a fault of the timer's flat session on
+one arc, not a property of the clock at the lane's pin, and no constraint of
+the lane can describe it. The worst real gap is 0.00 ps.
+
+The hold targets still carry it (see the budgets chapter, Hold targets),
+because the flat check that judges revision B reports it and its cause lies
+outside the design. The sessions that traced it are not part of the
+repository; they added ``report_edges`` and ``report_dcalc`` to the flat
+session.
