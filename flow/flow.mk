@@ -180,4 +180,5 @@ images-lane: runs/images/lane_placed.png runs/images/lane_routed.png runs/images
 include flow/pte_top/rules.mk
 include flow/metrics/rules.mk
 include flow/flat/rules.mk
+include flow/eco/rules.mk
 include flow/handoff/rules.mk

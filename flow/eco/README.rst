@@ -1,0 +1,170 @@
+Revision B ECO
+==============
+
+ECO report
+----------
+
+The ECO report sets revision B of one level beside revision A, on whose
+routed database it was made. It reads the sign-off report of each revision,
+the change list of the ECO, B's layout metrics and, at the top, B's flat
+timing. It prints one table in which every figure stands beside its limit
+with pass or FAIL, writes the same table to an .rst file, and ends with
+``eco report LEVEL pass`` or ``eco report LEVEL FAIL``::
+
+   python3 flow/eco/eco_report.py --level top --a-report A/report.json --b-report B/report.json \
+     --changes changes.txt --metrics top_slvt.log --metrics top_hold.log \
+     --flat SS/flat.log --flat FF/flat.log --out report.rst
+
+``--metrics`` and ``--flat`` can be given more than once. ``--flat`` is
+needed at the top and optional for the lane. The limits are those of the
+specification's Budgets chapter (Targets), and only the data transition
+differs between the revisions.
+
+=========================== ============================================================ ========== ===========
+Figure                      Source                                                       Limit, A   Limit, B
+=========================== ============================================================ ========== ===========
+change counts               change list, by kind (added, resized, moved) and by class    n/a        none
+changed share               instances added, resized or moved over ``instances_a``       n/a        at most 3%
+hold WNS at SS and at FF    ``figures.hold_slack_MODE_CORNER_ns``, worst over the modes  at least 0 at least 0
+                            that the slack check names
+setup WNS at SS             ``figures.setup_slack_MODE_SS_ns``, worst over the modes     at least 0 at least 0
+data transition             ``slew/MODE/CORNER`` items of the electrical check, worst    160 ps     120 ps
+                            over every mode and corner
+clock transition            ``figures.clock_slew_ps``, the worst clock pin at TT         100 ps     100 ps
+SLVT share                  metric line ``slvt_share_pct``                               n/a        at most 28%
+hold buffer area            metric line ``hold_buffer_area_pct``                         n/a        under 8%
+flat setup and hold WNS     flat timing lines ``setup_wns_ps`` and ``hold_wns_ps`` at    n/a        at least 0
+                            SS and at FF
+=========================== ============================================================ ========== ===========
+
+Revision A's column holds only the figures of A's sign-off report, because
+the metrics and flat timing are read for B alone. An instance that is both
+resized and moved counts once in the changed share.
+
+The change list holds one line per change, with fields separated by single
+spaces. Lines that start with ``#`` are comments.
+
+=================================================================== =========================================
+Line                                                                Meaning
+=================================================================== =========================================
+``instances_a N``                                                   A's instances at this level, standard
+                                                                    cells and macros, taps and fill left out
+``added NAME MASTER CLASS``                                         a new instance
+``resized NAME OLD_MASTER NEW_MASTER CLASS``                        a master swapped in place
+``moved NAME OLD_X_UM OLD_Y_UM NEW_X_UM NEW_Y_UM CLASS``            an instance placed elsewhere
+=================================================================== =========================================
+
+``CLASS`` is ``slew``, ``hold`` or ``setup``. ``instances_a`` must appear
+exactly once. A list that holds only ``instances_a`` is valid and means the
+ECO changed nothing. An added instance cannot also be resized or moved,
+because it is not one of A's.
+
+The report fails on a missing or unreadable input, on a sign-off report
+without a needed field or for another design, on a change list, metric or
+flat timing line that cannot be parsed, on a missing or repeated
+``instances_a``, on a missing SLVT or hold buffer metric line, and on a
+sign-off verdict other than PASS. The table is printed in every case, and a
+figure that could not be read shows as ``not read``, never as a number.
+
+Each item of the electrical check names the pin of least slack, not the
+pin of highest transition. Where that pin is a clock pin, held to 100 ps,
+the worst data transition cannot be read from the item and the report
+fails. Sign-off measures clock pin transition at TT only. At SS and FF the
+clock pins are held to 100 ps by the electrical check through the
+constraints' clock path limit, and the revision B counts of the Layout
+metrics document (Checks) count the clock nets over it.
+
+The report does not check that B was signed off with revision B's
+constraints (10 ps of hold uncertainty and 120 ps of data transition).
+That rests on B's sign-off configuration.
+
+Its test, ``tests/eco/eco_report_test.py``, runs the report on copies of a
+sign-off report and on damaged copies, one fault each. It has been run on
+the top's run 15 and the lane's run 12 reports, each standing in for both
+revisions, with B's copy held within 120 ps of data transition. No revision
+B sign-off has been run yet, so the report has not yet read a real one.
+
+Frozen geometry
+---------------
+
+Revision B must leave the SRAM macros, the lanes' placements at the top and
+the power grid as revision A routed them. Sign-off's frozen check judges the
+clock tree, the pins and the logic but not these shapes, so a script
+compares the routed DEFs of A and B at one level::
+
+   python3 flow/eco/frozen_geometry.py --a A/6_final.def --b B/6_final.def --level lane
+
+=========================== ===================================================================
+Figure                      Compared between A and B
+=========================== ===================================================================
+``units``, ``die_area``     the UNITS and DIEAREA statements
+``macros``                  every component whose master matches a pattern of ``--masters``
+                            (by default ``fakeram_*`` and ``pte_lane``), by instance name, with
+                            its master, placement status, location and orientation
+``power_nets``              the names of the special nets and their use
+``power_shapes``            every wire segment, via, RECT and POLYGON of the special nets
+``power_via_definitions``   the DEF's definition of every via that the special nets place
+=========================== ===================================================================
+
+Shapes are compared as multisets, so the order of nets and statements,
+spacing, line breaks and the direction in which a wire is written do not
+count. A path is split into segments, each keyed by net, wiring status,
+layer, width, shape type, style, mask and its two ends. A via is keyed by
+net, status, name, orientation, shape type, mask and location, without the
+layer and width of the path that carries it. DRCFILL patches belong to the
+special nets and are held like the straps. A via that the DEF does not
+define comes from the technology LEF and is compared by name. A macro's halo
+is not compared. The connection list at the head of a special net is read
+but not compared, because an ECO may add cells to it.
+
+The script prints one line per figure (``frozen LEVEL power_shapes 59964
+same``), then up to 20 lines ``frozen LEVEL difference: ...`` that name a
+macro or shape found in one revision only, and ends with ``frozen LEVEL
+pass`` or ``frozen LEVEL FAIL``. It exits with 1 on a difference and with 2
+when an input cannot be used. That is the case for a missing or unreadable
+file, a DEF without UNITS, DIEAREA, COMPONENTS or SPECIALNETS, a section
+that is cut short or holds another count than its header, a line in VIAS,
+COMPONENTS or SPECIALNETS that cannot be parsed, and a DEF in which no
+component matches the patterns.
+
+The DEF is read line by line and reading stops once COMPONENTS and
+SPECIALNETS are done, so the regular nets are never read. A comparison of
+a DEF with itself took 2.4 s for the lane (47 MB, 6 macros, 59,964 power
+shapes) and 9 to 16 s for the top (142 MB, 8 lanes, 296,335 power shapes),
+the longer with layout runs beside it.
+
+The test compares a routed DEF with itself and with damaged copies, and
+checks the exit status, the verdict and the line that names the fault::
+
+   python3 tests/eco/frozen_geometry_test.py --def build/lane/6_final.def --work build/eco/tests/frozen
+
+=============================== ============================================================= ========
+Case                            Copy                                                          Expected
+=============================== ============================================================= ========
+``identical``                   the DEF itself                                                pass
+``regular_nets_and_cell_moved`` one regular net segment and one standard cell moved by a site pass
+``power_reordered``             special nets and their statements in reverse order, with      pass
+                                other spacing and line breaks
+``macro_moved``                 the first macro moved by 1 nm                                 FAIL
+``macro_rotated``               the first macro mirrored                                      FAIL
+``macro_removed``               the first macro deleted, the component count lowered          FAIL
+``strap_width_changed``         one strap widened by 2 nm                                     FAIL
+``via_removed``                 one power via deleted                                         FAIL
+``wire_added``                  one strap added two widths beside another                     FAIL
+``missing_file``                no file                                                       FAIL
+``cut_before_specialnets``      the DEF cut before SPECIALNETS                                FAIL
+``cut_inside_specialnets``      the DEF cut inside SPECIALNETS                                FAIL
+``unparsed_special_line``       a power via's coordinate garbled                              FAIL
+``unparsed_component``          a standard cell with an unknown orientation                   FAIL
+``no_matching_master``          ``--masters nothing_*``                                       FAIL
+=============================== ============================================================= ========
+
+All 15 cases came out as expected on the routed lane and on two routed tops,
+in 19 to 22 s for the lane and 86 to 111 s for the top with four cases at a
+time. With the comparison of added shapes disabled in a copy of the script,
+the test reported ``strap_width_changed`` and ``wire_added`` as unexpected.
+Two routed tops built before and after the M7 straps over the lanes were
+narrowed to 0.544 um differ in 49,620 power shapes, and the script fails
+that pair. A trial revision B of the lane that changed no instance is
+byte-identical to A and passes. No revision B with changes has been compared
+yet.
