@@ -47,7 +47,9 @@ help:
 	@echo "scan-top                 scan shift through all 68 chains of the placed top (TOP_PLACED_NETLIST) and its lanes"
 	@echo "test-scan-top            scan-top on its inputs and on copies with a chain list or link broken"
 	@echo "ci                       the whole CI sequence"
-	@echo "signoff                  both levels to GDS, sign-off of the lane and the top, and the own checks"
+	@echo "signoff                  both levels and both revisions to GDS, sign-off of all four, and the own checks"
+	@echo "revb                     revision B: the ECO on revision A's routed lane and top"
+	@echo "handoff                  hand-off views of both levels and revisions (HANDOFF_REVISIONS)"
 
 synth-lane: $(LANE_SYNTH_NETLIST)
 synth-top: $(TOP_SYNTH_NETLIST)
@@ -111,10 +113,20 @@ early-lane: $$(LANE_PLACED_DEF)
 early-top: $(TOP_SYNTH_NETLIST) views-lane
 	signoff run signoff/pte_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/pte_top.early -j $(SIGNOFF_JOBS)
 
-# Every level is built to GDS first, then each sign-off step runs even when an earlier one fails:
-# the command on the lane and then the top, and the project's own checks on the routed netlists.
-SIGNOFF_BUILD := final-lane views-lane final-top
-SIGNOFF_STEPS := signoff-lane signoff-top bumps-top scan-lane scan-top fourstate flat-timing metrics-lane metrics-top
+# Both revisions of every level are built to GDS first, revision B by its ECO on revision A's
+# databases. The steps then run side by side, each once those it waits for have ended (STEP:OTHER),
+# and each runs even when an earlier one fails: the command on each lane before its top, and the
+# project's own checks on the routed netlists.
+SIGNOFF_BUILD := final-lane views-lane final-top revb
+SIGNOFF_BUILD_JOBS ?= 3
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_STEPS := signoff-lane signoff-lane-b signoff-top:signoff-lane signoff-top-b:signoff-lane-b \
+  bumps-top scan-lane scan-top fourstate scan-top-b frozen-lane frozen-top \
+  flat-timing:signoff-lane,signoff-top flat-timing-b:signoff-lane-b,signoff-top-b \
+  metrics-lane:signoff-lane,flat-timing metrics-top:signoff-top,flat-timing \
+  metrics-lane-b:signoff-lane-b metrics-top-b:signoff-top-b \
+  eco-report-lane:signoff-lane,signoff-lane-b,metrics-lane-b \
+  eco-report-top:signoff-top,signoff-top-b,metrics-top-b,flat-timing-b
 ROUTED_NETLISTS = LANE_PLACED_NETLIST=$(LANE_DIR)/6_final.v TOP_PLACED_NETLIST=$(TOP_DIR)/6_final.v \
   LANE_CHAINS=$(LANE_DIR)/4_cts_scan_chains.txt TOP_CHAINS=$(TOP_DIR)/4_cts_scan_chains.txt
 
@@ -127,24 +139,18 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/pte_top.toml --out $(BUILD)/signoff/pte_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-lane-b: revb-constraints
+	signoff run signoff/pte_lane_b.toml --out $(BUILD)/signoff/pte_lane_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-b: revb-constraints
+	signoff run signoff/pte_top_b.toml --out $(BUILD)/signoff/pte_top_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || { echo "0 passed, 1 failed (layout)"; exit 1; }; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_BUILD_JOBS) $(SIGNOFF_BUILD) || { echo "0 passed, 1 failed (layout)"; exit 1; }; \
 	echo "=== layout $$(( $$(date +%s) - start )) s"
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(ROUTED_NETLISTS); then \
-	    passed=$$((passed + 1)); \
-	    echo "=== $$step passed, $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "=== $$step FAILED, $$(( $$(date +%s) - start )) s"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 flow/run_steps.py --parallel $(SIGNOFF_PARALLEL) --logs $(BUILD)/signoff_steps --make "$(MAKE)" \
+	  --steps "$(SIGNOFF_STEPS)" $(ROUTED_NETLISTS)
 
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
