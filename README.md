@@ -104,25 +104,28 @@ the equivalence proof of the placed lane against the RTL, sign-off's early
 checks on both levels and the floorplan check, and closes with a line
 `N passed, N failed` counting those steps.
 
-`make signoff` builds both levels of revision A from the RTL to GDS
-(`final-lane`, `views-lane`, `final-top`) and revision B by its ECO on A's
-routed databases (`revb`), then runs the sign-off command on all four
-configurations, each lane before its top, and the project's own checks on the
-routed layouts: the bump feed points (`bumps-top`), scan shift through every
-chain (`scan-lane`, `scan-top`, `scan-top-b`), the four-state run
-(`fourstate`), flat timing across the hierarchy (`flat-timing`,
-`flat-timing-b`), the layout metrics (`metrics-lane`, `metrics-top` and their
-`-b` forms), the frozen geometry of revision B (`frozen-lane`, `frozen-top`)
-and the ECO reports (`eco-report-lane`, `eco-report-top`). Independent steps
-run side by side (`SIGNOFF_PARALLEL`, 3) with pinned thread counts, and each
-step's log goes to `build/signoff_steps/`. The tests of the own checks run
-them on damaged inputs and see them fail (`test-scan-top`, which also covers
-the lanes' chains at the top ports, `test-flat-timing`, `test-metrics`,
-`test-check-floorplan`, `test-frozen`, `test-eco-report`, `test-handoff`),
-and `bumps-top` fails when the committed feed points no longer match the
-grid. Other targets: `make synth-lane synth-top place-lane place-top`, the
-equivalence proofs `make equiv-lane equiv-top equiv-top-placed`, and the
-pictures `make images-lane images-top`.
+`make signoff` builds both levels from the RTL to GDS (`final-lane`,
+`views-lane`, `final-top`), runs the sign-off command on the lane and then
+the top, and the project's own checks on the routed layouts: the bump feed
+points (`bumps-top`), scan shift through every chain (`scan-lane`,
+`scan-top`), the four-state run (`fourstate`), flat timing across the
+hierarchy (`flat-timing`) and the layout metrics (`metrics-lane`,
+`metrics-top`). `make signoff-revb` then builds revision B by its ECO on
+those routed databases (`revb`), signs off both levels of B, and runs B's
+own checks: scan shift (`scan-top-b`), the frozen geometry (`frozen-lane`,
+`frozen-top`), flat timing (`flat-timing-b`), the layout metrics
+(`metrics-lane-b`, `metrics-top-b`) and the ECO reports (`eco-report-lane`,
+`eco-report-top`). Independent steps run side by side (`SIGNOFF_PARALLEL`,
+3) with pinned thread counts, each step's log goes to `build/signoff_steps/`
+(`build/signoff_steps_b/` for B), and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. The tests of the own checks run them on damaged inputs
+and see them fail (`test-scan-top`, which also covers the lanes' chains at
+the top ports, `test-flat-timing`, `test-metrics`, `test-check-floorplan`,
+`test-frozen`, `test-eco-report`, `test-handoff`), and `bumps-top` fails when
+the committed feed points no longer match the grid. Other targets: `make
+synth-lane synth-top place-lane place-top`, the equivalence proofs `make
+equiv-lane equiv-top equiv-top-placed`, and the pictures `make images-lane
+images-top`.
 
 Revision B (hold uncertainty 10 ps, data transition 120 ps) is made by
 `make revb` from revision A's routed databases: its constraints are
