@@ -39,13 +39,28 @@ define revb_stage
 	if [ $$status -ne 0 ]; then tail -20 $(1)/logs/$(2).log; exit 1; fi
 endef
 
+# The ECO runs in rounds, each from revision A's database, with the slew misses that sign-off's timer
+# (SLEW_STA) finds in A and then in each round's result, until none is left.
+SLEW_STA ?= sta
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+  OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# $(call revb_args,A DIR,B DIR,DESIGN,SDC,BLOCK LIB SS,BLOCK LIB FF)
+revb_args = --pnr "$(PNR) -threads $(PNR_THREADS)" --sta "$(SLEW_STA)" --build $(2) --start $(1)/6_final.odb \
+  --netlist $(1)/6_final.v --spef $(1)/6_final.spef --sdc $(4) --design $(3) --helper $(SIGNOFF_SDC_HELPER) \
+  --libs-ss "$(call eco_libs,SS) $(5)" --libs-ff "$(call eco_libs,FF) $(6)"
+
 # lane
+LANE_B_ARGS = $(call revb_args,$(LANE_DIR),$(LANE_B_DIR),pte_lane,$(LANE_B_SDC),,)
 $(LANE_B_DIR)/revb.stamp: STAMP_TEXT = $(PNR) $(PNR_THREADS) $(PLATFORM_DIR)
-$(LANE_B_DIR)/revb.stamp: $(LANE_DIR)/6_final.odb $(LANE_B_SDC) $(LANE_FLOW) $(ECO_FLOW) flow/pte_lane/revb.tcl FORCE
+$(LANE_B_DIR)/revb.stamp: $(LANE_DIR)/6_final.odb $(LANE_B_SDC) $(LANE_FLOW) $(ECO_FLOW) flow/pte_lane/revb.tcl \
+  flow/eco/revb.py flow/eco/slew_check.tcl FORCE
 	$(content_stamp)
 $(LANE_B_DIR)/6_final.odb $(LANE_B_DIR)/6_final.def $(LANE_B_DIR)/6_final.v $(LANE_B_DIR)/6_final.spef \
   $(LANE_B_DIR)/eco_changes.txt &: $(LANE_B_DIR)/revb.stamp
-	$(call revb_stage,$(LANE_B_DIR),revb,flow/pte_lane/revb.tcl,FLOW_SDC=$(LANE_B_SDC) ECO_START=$(LANE_DIR)/6_final.odb)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/eco/revb.py $(LANE_B_ARGS) --script flow/pte_lane/revb.tcl
 
 $(LANE_B_DIR)/final.gds: $(LANE_B_DIR)/6_final.def
 	python3 -c "$$GDS_MERGE" $(PLATFORM_DIR)/KLayout/asap7.lyt $< $(LANE_B_DIR)/final.part.gds pte_lane \
@@ -72,15 +87,16 @@ $(LANE_B_VIEWS) &: $(LANE_B_DIR)/views.stamp $(LANE_DIR)/pte_lane.lef
 revb-lane: $(LANE_B_DIR)/final.def $(LANE_B_DIR)/final.gds $(LANE_B_VIEWS)
 
 # top, with the lanes of revision B
-TOP_B_ENV = FLOW_SDC=$(TOP_B_SDC) ECO_START=$(TOP_DIR)/6_final.odb LANE_LEF=$(LANE_B_DIR)/pte_lane.lef \
+TOP_B_ARGS = $(call revb_args,$(TOP_DIR),$(TOP_B_DIR),pte_top,$(TOP_B_SDC),$(LANE_B_DIR)/pte_lane_slow.lib,$(LANE_B_DIR)/pte_lane_fast.lib)
+TOP_B_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_B_DIR)/pte_lane.lef \
   LANE_SLOW_LIB=$(LANE_B_DIR)/pte_lane_slow.lib LANE_FAST_LIB=$(LANE_B_DIR)/pte_lane_fast.lib
 $(TOP_B_DIR)/revb.stamp: STAMP_TEXT = $(PNR) $(TOP_THREADS) $(PLATFORM_DIR)
 $(TOP_B_DIR)/revb.stamp: $(TOP_DIR)/6_final.odb $(TOP_B_SDC) $(LANE_B_VIEWS) $(TOP_FLOW) $(ECO_FLOW) \
-  flow/pte_top/revb.tcl FORCE
+  flow/pte_top/revb.tcl flow/eco/revb.py flow/eco/slew_check.tcl FORCE
 	$(content_stamp)
 $(TOP_B_DIR)/6_final.odb $(TOP_B_DIR)/6_final.def $(TOP_B_DIR)/6_final.v $(TOP_B_DIR)/6_final.spef \
   $(TOP_B_DIR)/eco_changes.txt &: $(TOP_B_DIR)/revb.stamp
-	$(call revb_stage,$(TOP_B_DIR),revb,flow/pte_top/revb.tcl,$(TOP_B_ENV))
+	$(TOP_B_ENV) python3 flow/eco/revb.py $(TOP_B_ARGS) --script flow/pte_top/revb.tcl
 
 TOP_B_GDS_LEFS = $(filter-out %/pte_lane.lef,$(TOP_GDS_LEFS)) $(LANE_B_DIR)/pte_lane.lef
 $(TOP_B_DIR)/final.gds: $(TOP_B_DIR)/6_final.def $(LANE_B_DIR)/final.gds

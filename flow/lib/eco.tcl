@@ -131,3 +131,95 @@ proc report_limits {label hold_target} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
   return $count
 }
+
+# slew targets
+# Each file lists pins over their limit as sign-off's timer reads them, with the net's driver. A
+# driver named in several rounds' files is made stronger once for each.
+proc read_slew_targets {files} {
+  set steps [dict create]
+  foreach file $files {
+    if {![file isfile $file]} {
+      error "slew targets $file are missing"
+    }
+    set input [open $file]
+    set drivers {}
+    foreach line [split [read $input] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 6} {
+        error "cannot parse slew target line '$line' in $file"
+      }
+      lassign $line pin slew limit net driver master
+      lappend drivers $driver
+    }
+    close $input
+    foreach driver [lsort -unique $drivers] {
+      dict incr steps $driver
+    }
+  }
+  return $steps
+}
+
+# the smallest cell of the same kind and Vt with at least twice the drive, or nothing
+proc stronger_master {master} {
+  if {[regexp {^HB\dxp\d+_(ASAP7_75t_[A-Z]+)$} $master -> flavor]} {
+    set kind BUF
+    set size 1
+  } elseif {![regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavor]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells */${kind}x*_$flavor] {
+    set name [get_name $cell]
+    if {[get_property $cell dont_use]} {
+      continue
+    }
+    if {![regexp "^${kind}x(\\d+)(f?)_$flavor\$" $name -> candidate]} {
+      continue
+    }
+    if {$candidate >= 2 * $size && ($best eq "" || $candidate < $best_size)} {
+      set best $name
+      set best_size $candidate
+    }
+  }
+  return $best
+}
+
+# stronger drivers, or a buffer in front of the far loads where the driver is already the strongest
+proc repair_slew_targets {steps buffer} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {driver count} $steps {
+    if {$driver eq "-"} {
+      continue
+    }
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} {
+      error "slew target driver $driver is not in the design"
+    }
+    set output [buffer_output $inst]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+      puts "slew targets: $driver drives no data net and stays"
+      continue
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set master [[$inst getMaster] getName]
+      set stronger [stronger_master $master]
+      if {$stronger eq ""} {
+        set loads [lmap term [$output getITerms] {
+          if {[$term isOutputSignal]} continue
+          string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name slew_eco -net_name slew_eco
+        puts "slew targets: $driver ($master) drives [llength $loads] loads through a new $buffer"
+        break
+      }
+      replace_cell $driver $stronger
+      puts "slew targets: $driver from $master to $stronger"
+    }
+    incr changed
+  }
+  puts "slew targets: $changed drivers repaired"
+}

@@ -30,7 +30,10 @@ freeze_clock_network
 # repairs
 remove_fillers
 global_route -start_incremental
+# Slew misses come as sign-off's timer reads them (ECO_SLEW_TARGETS, one file a round), and then as
+# this tool reads them.
 set before [record_instances]
+repair_slew_targets [read_slew_targets $::env(ECO_SLEW_TARGETS)] BUFx6f_ASAP7_75t_R
 repair_design
 set classes [classify $classes $before slew]
 # Hold repair also pads endpoints that meet the target narrowly, so it runs only where one misses.
