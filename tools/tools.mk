@@ -153,4 +153,6 @@ SCAN_LANE_SIM = $(SIM) sim --top scan_tb --threads $(SCAN_SIM_THREADS) --build-t
   --timescale 1ns/1ps -nospecify
 
 # the layout tool's repair on extracted routes, run by each level's final stage
-export ROUTE_REPAIR_HOOK := $(abspath tools/route_repair.tcl)
+# The path is relative to the repository, because the stages' content stamps list it, and an
+# absolute one made a copy of the tree elsewhere rerun the final stages.
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
