@@ -1,6 +1,50 @@
 Revision B ECO
 ==============
 
+Revision B tightens two limits of revision A: hold uncertainty from 5 to
+10 ps (30 to 35 ps between ``clk`` and ``axi_clk``) and data transition from
+160 to 120 ps. ``make revb`` makes it from revision A's routed database of each
+level, A's files staying as they are. Its constraints are
+``eco/revb_constraints.patch`` applied to a copy of ``constraints/`` in
+``build/eco/constraints/``, and its sign-off configurations are
+``signoff/pte_lane_b.toml`` and ``signoff/pte_top_b.toml`` with limits files of
+their own.
+
+ECO flow
+--------
+
+``flow/eco/revb.py`` runs the ECO of one level in rounds, each from revision
+A's database (``flow/pte_lane/revb.tcl``, ``flow/pte_top/revb.tcl``):
+
+#. The open timer that sign-off uses lists every pin over 97% of 120 ps at SS
+   and at FF, with its net's driver (``slew_check.tcl``). The layout tool
+   reads the transition behind a resistive wire lower than sign-off does, so
+   these targets come from sign-off's timer (see ``tools/README.rst``).
+#. The ECO reads revision A's database under B's constraints, extracts the
+   routes and reads them back at both corners. The clock network is set
+   dont_touch, because the clock tree is frozen.
+#. Slew first: each target's driver is replaced by the smallest cell of its
+   kind and threshold voltage with at least twice the drive (a delay cell by a
+   buffer), once for every round that names it; a driver that is already the
+   strongest gets a buffer in front of its far loads. The tool's own
+   ``repair_design`` follows.
+#. Hold at SS and FF, to the flat-to-block gap (9 ps) under B's constraints,
+   with the platform's delay cells, and only where an endpoint misses it,
+   because the repair otherwise pads endpoints that meet it narrowly.
+#. Revision A's cells are locked while the placement is legalized, so only
+   added and resized cells move. The touched nets are routed again inside an
+   incremental global route and a detailed route that keeps the other wires.
+   Fill is placed again, the routes are extracted, and the change list
+   ``eco_changes.txt`` records every instance added, resized or moved with its
+   class.
+#. The timer checks the result again; a round with pins left over starts
+   again from revision A with all targets so far, at most four rounds.
+
+The lane's views of revision B are written from the ECO's result with B's
+constraints, and the rule stops when its abstract differs from revision A's,
+because the top's lane placements rest on it. The top's ECO then reads lane
+B's views.
+
 ECO report
 ----------
 
@@ -78,11 +122,9 @@ The report does not check that B was signed off with revision B's
 constraints (10 ps of hold uncertainty and 120 ps of data transition).
 That rests on B's sign-off configuration.
 
-Its test, ``tests/eco/eco_report_test.py``, runs the report on copies of a
-sign-off report and on damaged copies, one fault each. It has been run on
-the top's run 15 and the lane's run 12 reports, each standing in for both
-revisions, with B's copy held within 120 ps of data transition. No revision
-B sign-off has been run yet, so the report has not yet read a real one.
+Its test, ``tests/eco/eco_report_test.py`` (``make test-eco-report``), runs
+the report on copies of a sign-off report and on damaged copies, one fault
+each, with B's copy held within 120 ps of data transition.
 
 Frozen geometry
 ---------------
@@ -165,6 +207,6 @@ time. With the comparison of added shapes disabled in a copy of the script,
 the test reported ``strap_width_changed`` and ``wire_added`` as unexpected.
 Two routed tops built before and after the M7 straps over the lanes were
 narrowed to 0.544 um differ in 49,620 power shapes, and the script fails
-that pair. A trial revision B of the lane that changed no instance is
-byte-identical to A and passes. No revision B with changes has been compared
-yet.
+that pair. The revision B layouts of the ECO with its slew rounds (3 drivers
+resized in the lane, 10 resized and 7 moved at the top) pass against
+revision A.
