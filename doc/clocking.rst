@@ -57,6 +57,52 @@ so the crossing paths need no hold repair beyond their uncertainty.
 The port budgets count from the mean arrival at the registers (see
 :doc:`budgets`), so the tree's insertion delay does not enter them.
 
+The top's ``clk`` tree is routed on M6 and M7. Its trunk nets between
+branch buffers run up to 180 um along the spine, and on M4 and M5 one of them
+reached 101 ps of transition against the 100 ps limit.
+
+Latency and skew
+~~~~~~~~~~~~~~~~
+
+At SS the top's registers are clocked about 640 ps after the ``clk`` pin (the
+flow's extracted routes of the run of record read 601 to 683 ps, and
+sign-off's clock latency figure is given in the runs record). Three parts
+set it:
+
+================================== ============ ==============================================
+Part                               At SS        Set by
+================================== ============ ==============================================
+root buffer and trunk to the       about 230 ps the west clock pin and the 300 um from it to the
+middle of the spine                             middle of the spine, three BUFx12 stages
+branches to the lane pins          110 to 210   the lanes' spread along the spine, 605 um
+                                                in all
+lane's own tree                    about 250 ps the lane's view (``max_clock_tree_path``)
+================================== ============ ==============================================
+
+The builder balances each lane pin against the spine's registers by the
+lane's insertion delay, so the lane pins are reached at 340 to 440 ps, and
+the spine's registers, the lanes' registers and the port column's
+registers all sit near the same mean. ``axi_clk`` reaches only the register
+slave, so the chain of buffers behind its pin (13 BUFx4, about 400 ps) is
+what brings its crossing registers to ``clk``'s latency.
+
+Skew, 81.6 ps among the top's own registers in the flow's report, comes from
+the spread that the leaf balancing leaves (a 15 ps window round by round),
+from the port column's gated leaves, and from the routes, which the
+placement-based estimate of the tree cannot foresee.
+
+A shorter trunk buys setup only where the launch and capture clocks share
+little of it. Inside one lane, and between registers of one spine branch,
+clock reconvergence pessimism removal takes the shared trunk out, so its
+length costs nothing there. Between ``clk`` and ``axi_clk`` the two trees
+share no path, so each picosecond of latency on both sides costs 0.1 ps of
+setup through the 5% derates (about 64 ps at 640 ps), and the worst top-level
+path of the run of record is such a crossing (``axi_reset_n`` to
+``u_fill_bcast.fill_ready``). The clock pins stand on the west edge, as
+the interface requires, so the trunk cannot start nearer the middle. A trunk
+100 ps shorter on both clocks would gain about 10 ps on the crossing paths. The top meets setup at sign-off
+with the tree as it is, so it was not changed for this.
+
 Resets
 ------
 
