@@ -47,7 +47,7 @@ help:
 	@echo "scan-top                 scan shift through all 68 chains of the placed top (TOP_PLACED_NETLIST) and its lanes"
 	@echo "test-scan-top            scan-top on its inputs and on copies with a chain list or link broken"
 	@echo "ci                       the whole CI sequence"
-	@echo "signoff                  both levels to GDS, sign-off of the lane and the top, and the own checks"
+	@echo "signoff                  both levels of both revisions to GDS, sign-off of all four, and the own checks"
 	@echo "revb                     revision B: the ECO on revision A's routed lane and top"
 	@echo "signoff-revb             revision B to GDS, its sign-off at both levels, its own checks and ECO reports"
 	@echo "handoff                  hand-off views of both levels and revisions (HANDOFF_REVISIONS)"
@@ -114,19 +114,21 @@ early-lane: $$(LANE_PLACED_DEF)
 early-top: $(TOP_SYNTH_NETLIST) views-lane
 	signoff run signoff/pte_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/pte_top.early -j $(SIGNOFF_JOBS)
 
-# Both levels are built to GDS first. The steps then run side by side, each once those it waits for
-# have ended (STEP:OTHER), and each runs even when an earlier one fails: the command on the lane
-# before the top, and the project's own checks on the routed netlists. signoff-revb does the same
-# for revision B, whose ECO starts from revision A's routed databases and sign-off reports.
-SIGNOFF_BUILD := final-lane views-lane final-top
+# Both levels of revision A are built to GDS, and revision B by its ECO on A's routed databases. The
+# steps then run side by side, each once those it waits for have ended (STEP:OTHER), and each runs
+# even when an earlier one fails: the command on each lane before its top, and the project's own
+# checks on the routed netlists. signoff-revb does revision B's part alone, on revision A's layouts
+# as they stand.
 SIGNOFF_BUILD_JOBS ?= 3
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_STEPS := signoff-lane signoff-top:signoff-lane bumps-top scan-lane scan-top fourstate \
+REVA_BUILD := final-lane views-lane final-top
+REVA_STEPS := signoff-lane signoff-top:signoff-lane bumps-top scan-lane scan-top fourstate \
   flat-timing:signoff-lane,signoff-top metrics-lane:signoff-lane,flat-timing metrics-top:signoff-top,flat-timing
 REVB_BUILD := revb
 REVB_STEPS := signoff-lane-b signoff-top-b:signoff-lane-b scan-top-b frozen-lane frozen-top \
   flat-timing-b:signoff-lane-b,signoff-top-b metrics-lane-b:signoff-lane-b metrics-top-b:signoff-top-b \
-  eco-report-lane:signoff-lane-b,metrics-lane-b eco-report-top:signoff-top-b,metrics-top-b,flat-timing-b
+  eco-report-lane:signoff-lane,signoff-lane-b,metrics-lane-b \
+  eco-report-top:signoff-top,signoff-top-b,metrics-top-b,flat-timing-b
 ROUTED_NETLISTS = LANE_PLACED_NETLIST=$(LANE_DIR)/6_final.v TOP_PLACED_NETLIST=$(TOP_DIR)/6_final.v \
   LANE_CHAINS=$(LANE_DIR)/4_cts_scan_chains.txt TOP_CHAINS=$(TOP_DIR)/4_cts_scan_chains.txt
 
@@ -155,7 +157,7 @@ define signoff_run
 endef
 
 signoff:
-	$(call signoff_run,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS),$(BUILD)/signoff_steps)
+	$(call signoff_run,$(REVA_BUILD) $(REVB_BUILD),$(REVA_STEPS) $(REVB_STEPS),$(BUILD)/signoff_steps)
 
 signoff-revb:
 	$(call signoff_run,$(REVB_BUILD),$(REVB_STEPS),$(BUILD)/signoff_steps_b)

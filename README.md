@@ -105,17 +105,16 @@ checks on both levels and the floorplan check, and closes with a line
 `N passed, N failed` counting those steps.
 
 `make signoff` builds both levels from the RTL to GDS (`final-lane`,
-`views-lane`, `final-top`), runs the sign-off command on the lane and then
-the top, and the project's own checks on the routed layouts: the bump feed
-points (`bumps-top`), scan shift through every chain (`scan-lane`,
-`scan-top`), the four-state run (`fourstate`), flat timing across the
-hierarchy (`flat-timing`) and the layout metrics (`metrics-lane`,
-`metrics-top`). `make signoff-revb` then builds revision B by its ECO on
-those routed databases (`revb`), signs off both levels of B, and runs B's
-own checks: scan shift (`scan-top-b`), the frozen geometry (`frozen-lane`,
-`frozen-top`), flat timing (`flat-timing-b`), the layout metrics
-(`metrics-lane-b`, `metrics-top-b`) and the ECO reports (`eco-report-lane`,
-`eco-report-top`). Independent steps run side by side (`SIGNOFF_PARALLEL`,
+`views-lane`, `final-top`) and revision B by its ECO on those routed
+databases (`revb`), runs the sign-off command on all four configurations,
+each lane before its top, and then the project's own checks on the routed
+layouts: the bump feed points (`bumps-top`), scan shift through every chain
+(`scan-lane`, `scan-top`, `scan-top-b`), the four-state run (`fourstate`),
+flat timing across the hierarchy (`flat-timing`, `flat-timing-b`), the layout
+metrics (`metrics-lane`, `metrics-top` and their `-b` forms), the frozen
+geometry of revision B (`frozen-lane`, `frozen-top`) and the ECO reports
+(`eco-report-lane`, `eco-report-top`). `make signoff-revb` runs revision B's
+part alone on revision A's layouts as they stand. Independent steps run side by side (`SIGNOFF_PARALLEL`,
 3) with pinned thread counts, each step's log goes to `build/signoff_steps/`
 (`build/signoff_steps_b/` for B), and `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. The tests of the own checks run them on damaged inputs
