@@ -126,7 +126,8 @@ REVA_STEPS := signoff-lane signoff-top:signoff-lane bumps-top scan-lane scan-top
   flat-timing:signoff-lane,signoff-top metrics-lane:signoff-lane,flat-timing metrics-top:signoff-top,flat-timing
 REVB_BUILD := revb
 REVB_STEPS := signoff-lane-b signoff-top-b:signoff-lane-b scan-top-b frozen-lane frozen-top \
-  flat-timing-b:signoff-lane-b,signoff-top-b metrics-lane-b:signoff-lane-b metrics-top-b:signoff-top-b \
+  flat-timing-b:signoff-lane-b,signoff-top-b metrics-lane-b:signoff-lane-b,flat-timing-b \
+  metrics-top-b:signoff-top-b,flat-timing-b \
   eco-report-lane:signoff-lane,signoff-lane-b,metrics-lane-b \
   eco-report-top:signoff-top,signoff-top-b,metrics-top-b,flat-timing-b
 ROUTED_NETLISTS = LANE_PLACED_NETLIST=$(LANE_DIR)/6_final.v TOP_PLACED_NETLIST=$(TOP_DIR)/6_final.v \

@@ -66,10 +66,11 @@ figure = "die_height_um"
 min = 139.319
 max = 139.321
 
-# Revision B is an ECO on revision A's routed database. The positions of the macros and lanes and
+# Revision B is an ECO on revision A's routed database, given by its DEF, because sign-off's reader
+# cannot open the layout tool's newer database format. The positions of the macros and lanes and
 # the power grid's shapes are compared by flow/eco/frozen_geometry.py.
 [frozen]
-start = "$start/6_final.odb"
+start = "$start/6_final.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "the requirements freeze the clock tree, the macros, the pins and the power grid of revision A, and the logic stays equal to the unchanged RTL"
 

@@ -128,9 +128,14 @@ test-frozen:
 # revision B's layout metrics and flat timing, in folders of their own
 B_SIGNOFF_LANE := $(BUILD)/signoff/pte_lane_b
 B_SIGNOFF_TOP := $(BUILD)/signoff/pte_top_b
+# Revision B's lane keeps revision A's placement, so the placed utilization is A's. Under B's own
+# constraints the hold count asks for the flat-to-block gap alone.
 METRICS_B = METRICS_DIR=$(BUILD)/metrics_b METRICS_LANE_DIR=$(LANE_B_DIR) METRICS_TOP_DIR=$(TOP_B_DIR) \
-  METRICS_LANE_SIGNOFF=$(B_SIGNOFF_LANE) METRICS_TOP_SIGNOFF=$(B_SIGNOFF_TOP) LANE_SDC=$(LANE_B_SDC) TOP_SDC=$(TOP_B_SDC) \
-  HOLD_GAP=0
+  METRICS_LANE_PLACED_DEF=$(LANE_DIR)/3_place.def METRICS_LANE_SIGNOFF=$(B_SIGNOFF_LANE) \
+  METRICS_TOP_SIGNOFF=$(B_SIGNOFF_TOP) LANE_SDC=$(LANE_B_SDC) TOP_SDC=$(TOP_B_SDC) REVB_HOLD_EXTRA=0 \
+  HOLD_GAP=$(HOLD_GAP_B)
+HOLD_GAP_B = $(or $(shell grep -h '^flat [A-Z]* lane_hold_gap_ps' $(BUILD)/flat_b/*/flat.log 2>/dev/null | \
+  awk '{print $$4}' | sort -g | tail -n 1),missing)
 
 metrics-lane-b:
 	@$(MAKE) --no-print-directory metrics-lane $(METRICS_B)

@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Revision B limits, counted at one corner a session. The counts are recorded, not judged, so their
 # lines always pass, and only a run that cannot load or time the design fails.
-# Slack is taken under revision A's constraints, whose 5 ps of hold uncertainty is already in it, so
-# B's 10 ps asks for 5 ps more.
-set hold_target 5.0
+# Under revision A's constraints, whose 5 ps of hold uncertainty is already in the slack, B's 10 ps
+# asks for 5 ps more; under B's own constraints for nothing more.
+set hold_target [setting REVB_HOLD_EXTRA 5.0]
+if {![string is double -strict $hold_target] || $hold_target < 0} {
+  error "REVB_HOLD_EXTRA is $hold_target, not a number of ps at least 0"
+}
 set data_limit 120.0
 set clock_limit 100.0
 
@@ -28,7 +31,7 @@ foreach end [find_timing_paths -path_delay min -slack_max $hold_limit -group_pat
     dict set short [get_full_name [$end pin]] 1
   }
 }
-puts [format "hold: endpoints below %.1f ps, the %.1f ps that B's uncertainty adds plus a flat-to-block gap of %.1f ps" \
+puts [format "hold: endpoints below %.1f ps, %.1f ps for revision B's uncertainty plus a flat-to-block gap of %.1f ps" \
   $hold_limit $hold_target $gap]
 
 # transitions

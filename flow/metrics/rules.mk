@@ -9,6 +9,7 @@ METRICS_LANE_SIGNOFF ?= $(BUILD)/signoff/pte_lane
 METRICS_TOP_SIGNOFF ?= $(BUILD)/signoff/pte_top
 METRICS_LANE_VIEWS ?= $(METRICS_LANE_DIR)
 METRICS_LANE_DEF ?= $(METRICS_LANE_DIR)/final.def
+METRICS_LANE_PLACED_DEF ?= $(METRICS_LANE_DIR)/3_place.def
 METRICS_TOP_DEF ?= $(METRICS_TOP_DIR)/6_final.def
 # CORNER stands for SS or FF, and the word placement for parasitics estimated from a placed DEF
 METRICS_LANE_NETLIST ?= $(METRICS_LANE_SIGNOFF)/layout/final.v
@@ -38,13 +39,15 @@ metric_check = $(METRICS_ENV) $(3) $(PNR) -exit -no_init -threads $(METRICS_THRE
 # one corner a session, because a second corner's libraries would give the fast view slow delays
 metrics_corners = $(foreach corner,SS FF,$(call metric_check,$(1)_revb_$(corner),revb_counts,METRICS_LEVEL=$(1) \
   METRICS_CORNER=$(corner) METRICS_NETLIST=$(2) METRICS_SPEF=$(subst CORNER,$(corner),$(3)) \
-  METRICS_SDC=$(4) HOLD_GAP=$(HOLD_GAP)))
+  METRICS_SDC=$(4) HOLD_GAP=$(HOLD_GAP) REVB_HOLD_EXTRA=$(REVB_HOLD_EXTRA)))
+# the hold slack that revision B's uncertainty asks for beyond the constraints' own
+REVB_HOLD_EXTRA ?= 5.0
 
 metrics-lane:
 	@mkdir -p $(METRICS_DIR)/logs; failed=0; \
 	$(call metric_check,lane_slvt,slvt_share,METRICS_LEVEL=lane METRICS_DEF=$(METRICS_LANE_DEF)) \
 	$(call metric_check,lane_hold,hold_share,METRICS_LEVEL=lane METRICS_DEF=$(METRICS_LANE_DEF)) \
-	$(call metric_check,lane_utilization,utilization,METRICS_LEVEL=lane METRICS_DEF=$(METRICS_LANE_DIR)/3_place.def) \
+	$(call metric_check,lane_utilization,utilization,METRICS_LEVEL=lane METRICS_DEF=$(METRICS_LANE_PLACED_DEF)) \
 	$(call metric_check,lane_utilization_routed,utilization,METRICS_LEVEL=lane METRICS_DEF=$(METRICS_LANE_DEF) \
 	  METRICS_STAGE=routed) \
 	$(call metrics_corners,lane,$(METRICS_LANE_NETLIST),$(METRICS_LANE_SPEF),$(LANE_SDC)) \
