@@ -13,10 +13,12 @@ def parse_steps(text):
         if name in steps:
             sys.exit(f"step {name} is given twice")
         steps[name] = [step for step in after.split(",") if step]
+    # a step outside the list, such as revision A's sign-off under signoff-revb, is taken as ended
     for name, after in steps.items():
-        for step in after:
-            if step not in steps:
-                sys.exit(f"step {name} waits for {step}, which is not a step")
+        outside = [step for step in after if step not in steps]
+        for step in outside:
+            print(f"=== {name} waits for {step}, which this run does not make", flush=True)
+        steps[name] = [step for step in after if step in steps]
     return steps
 
 
