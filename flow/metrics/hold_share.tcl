@@ -27,9 +27,9 @@ dict for {name used} $masters {
 metric hold_buffer_area_pct [format %.2f $share] 8 [expr {$share < 8.0}]
 
 # causes
-# A string of hold cells is followed from its source to its far pins, and all its cells are counted
-# under one cause: a memory input, a lane pin, a scan link (a scan input at the far end), a port of
-# the level, or a path between registers.
+# A string of hold cells is followed from its source, through buffers, to its far pins, and all its
+# cells are counted under one cause: a memory input, a lane pin, a scan link (a scan input at the far
+# end), a port of the level, or a path between registers.
 proc is_hold {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
 }
@@ -67,8 +67,13 @@ proc hold_source {inst} {
     if {$driver eq "NULL"} {
       return none
     }
-    if {![is_hold $driver]} {
-      return [expr {[[$driver getMaster] getName] eq "pte_lane" ? "lane" : "cell"}]
+    set master [[$driver getMaster] getName]
+    if {$master eq "pte_lane"} {
+      return lane
+    }
+    # input buffers and the repair's buffers stand between a port and its register
+    if {![is_hold $driver] && ![string match BUF* $master] && ![string match INV* $master]} {
+      return cell
     }
     set net [hold_input $driver]
   }
