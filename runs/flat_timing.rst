@@ -82,3 +82,31 @@ because the flat check that judges revision B reports it and its cause lies
 outside the design. The sessions that traced it are not part of the
 repository; they added ``report_edges`` and ``report_dcalc`` to the flat
 session.
+
+Runs 16 and 17
+--------------
+
+The sign-off of record (:doc:`record`) ran ``make flat-timing`` as one of its
+steps, on the netlists and wires of runs 16 and 17, four threads, 54 s. The
+lane was then repaired to 15 ps of hold and the top's clock tree routed on M6
+and M7.
+
+========================================= ========== ========== ========== ==========
+Figure (ps)                               15, SS     15, FF     17, SS     17, FF
+========================================= ========== ========== ========== ==========
+setup WNS                                 +15.83     +256.04    +20.24     +242.30
+hold WNS                                  +41.78     +17.11     +35.42     +15.39
+setup, top register into a lane           +97.05     +523.21    +88.20     +515.91
+setup, lane out to a top register         +369.73    +670.60    +378.12    +668.90
+hold, top register into a lane            +140.58    +68.14     +148.30    +72.29
+hold, lane out to a top register          +72.43     +34.58     +71.04     +37.46
+hold inside one lane, flat                +48.92     +17.11     +35.42     +16.92
+hold inside the lane, lane alone          +48.96     +25.52     +35.42     +16.92
+gap, lane alone less flat                 0.04       8.41       0.00       0.00
+========================================= ========== ========== ========== ==========
+
+The gap is nil in the new layout at both corners: the worst path inside a
+lane is the same path flat and alone, and no arc reads short as in runs 12
+and 15. The hold targets keep the 9 ps term, because the fault of the flat
+session that made it can come back on another arc, and its cause was not
+found.

@@ -202,6 +202,30 @@ files named in the last column.
      - 24,822
      - 3,448
      - :doc:`top_signoff`
+   * - 16
+     - f50c551
+     - lane
+     - routed, sign-off of record
+     - +24.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 33,261
+     - 4,717
+     - :doc:`record`
+   * - 17
+     - f50c551
+     - top
+     - routed, sign-off of record
+     - +20.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 24,364
+     - 3,374
+     - :doc:`record`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
@@ -218,8 +242,10 @@ The project's own checks (``make metrics-lane metrics-top``) on the routed
 layouts, with the parasitics that sign-off extracted. The layouts of runs 10
 and 13 were rebuilt before these checks were run on them, so they have no
 row, and run 9's figures come from its trial layout. Revision B counts take
-hold endpoints under 10 ps plus the flat-to-block gap, data nets over 120 ps
-and clock nets over 100 ps, at SS and FF.
+hold endpoints under 10 ps (5 ps from run 16 on, because A's constraints
+already hold 5 ps of uncertainty) plus the flat-to-block gap, data nets over
+120 ps and clock nets over 100 ps, at SS and FF, in the layout tool's reading
+of transitions.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +304,24 @@ and clock nets over 100 ps, at SS and FF.
      - 0, 0
      - 0, 0
      - 87.5 ps
+   * - 16
+     - 8.87%
+     - 2.85%
+     - 52.4%, 54.2%
+     - 
+     - 0, 0 (5 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 
+   * - 17
+     - 0.07%
+     - 3.90%
+     - 
+     - 9.612 um
+     - 0, 0 (5 ps, gap 0.0 ps)
+     - 0, 0
+     - 2, 0
+     - 109.4 ps
 
 Runs 7 and 8
 ------------

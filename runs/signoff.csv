@@ -1,32 +1,32 @@
 name,figure,value
 pte_lane,bench_iteration_cycles,5209
 pte_lane,bench_point_interval,10
-pte_lane,cell_area_um2,4995.15
+pte_lane,cell_area_um2,4717.46
 pte_lane,core_area_um2,18768.4
 pte_lane,die_area_um2,19364.9
 pte_lane,excepted_endpoints,0
 pte_lane,exceptions,4
-pte_lane,hold_slack_ns,0.025515
+pte_lane,hold_slack_ns,0.016921
 pte_lane,period_ns,1
-pte_lane,power_mw,40.0462
-pte_lane,setup_slack_ns,0.016366
+pte_lane,power_mw,39.8536
+pte_lane,setup_slack_ns,0.024844
 pte_lane,synth_cells,25973
 pte_lane,timed_endpoints,21636
-pte_lane,wire_length_um,230539
+pte_lane,wire_length_um,229140
 pte_top,bench_iteration_cycles,5209
 pte_top,bench_point_interval,10
-pte_top,cell_area_um2,3447.75
+pte_top,cell_area_um2,3373.61
 pte_top,core_area_um2,192767
 pte_top,die_area_um2,193094
 pte_top,excepted_endpoints,292
 pte_top,exceptions,12
-pte_top,hold_slack_ns,0.0173
+pte_top,hold_slack_ns,0.01491
 pte_top,iteration_overhead_cycles,89
 pte_top,max_delays_ns,1
 pte_top,multicycles,7
 pte_top,period_ns,1
-pte_top,power_mw,324.27
-pte_top,setup_slack_ns,0.017349
+pte_top,power_mw,322.822
+pte_top,setup_slack_ns,0.020307
 pte_top,synth_cells,10565
 pte_top,timed_endpoints,23022
-pte_top,wire_length_um,514712
+pte_top,wire_length_um,517512

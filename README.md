@@ -14,16 +14,16 @@ the lane (`pte_lane`, hardened once and placed eight times) and the top
 
 ![placed top level](runs/images/top_placed.png)
 
-Both levels pass sign-off: `SIGNOFF PASS pte_lane` in run 12 and
-`SIGNOFF PASS pte_top` in run 15 of the Runs table in `runs/`, with the
-lane's GDS judged by its own run and read by the top's. The project's own
-checks pass on those layouts: scan shift through all 68 chains, the
-four-state run, flat timing across both levels, the bump feed points and the
-layout metrics. These were run step by step, not as one `make signoff`, and
-sign-off's DRC checks a fifth of each die's windows. The last open item,
-mutants that no input reaches, is listed in `signoff/pending`, and `runs/`
-holds the record of each run with excerpts of its reports and the layout
-pictures (`runs/images/`).
+Revision A is signed off: one `make signoff` from a clean checkout at commit
+f50c551 (runs 16 and 17 of the Runs table in `runs/`, recorded in
+`runs/record.rst`) gave `SIGNOFF PASS pte_lane` and `SIGNOFF PASS pte_top`,
+and every own check of the project passed on those layouts: scan shift
+through all 68 chains, the four-state run, flat timing across both levels,
+the bump feed points and the layout metrics (`9 passed, 0 failed`, 163
+minutes on 15 cores). Sign-off's DRC checks a fifth of each die's windows.
+The only open item, mutants that no input reaches, is listed in
+`signoff/pending`. Revision B, the hold and transition ECO, is described
+in `runs/revision_b.rst`.
 
 ## RTL freeze
 
@@ -43,33 +43,34 @@ CI runs sign-off's coverage from the freeze on. The outlines are also goals in
 
 ## Targets and results
 
-Measured figures come from the routed layouts and full sign-off runs named
-in the last column (see the Runs table in `runs/`).
+Measured figures come from the sign-off of record of revision A, runs 16
+(lane) and 17 (top), one `make signoff` at commit f50c551 (see
+`runs/record.rst` and the Runs table in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with OCV | lane setup +16.4 ps, top +17.3 ps (sign-off); flat +15.8 ps | 12, 15, flat |
-| hold, 5 ps uncertainty | met at SS and FF | lane +25.5 ps, top +17.3 ps at FF; flat +17.1 ps | 12, 15, flat |
-| iteration overhead | at most 104 cycles | 89 (5,209 cycles at POINT_INTERVAL 10) | bench workload |
+| core clock | 1.0 GHz at SS with OCV | lane setup +24.8 ps, top +20.3 ps (sign-off); flat +20.2 ps | 16, 17 |
+| hold, 5 ps uncertainty | met at SS and FF | lane +16.9 ps, top +14.9 ps at FF; flat +15.4 ps | 16, 17 |
+| iteration overhead | at most 104 cycles | 89 (5,209 cycles at POINT_INTERVAL 10) | 17 |
 | drain latency, lane register to result port | within 7 cycles | 6 | top unit bench, 063dc17 |
-| lane size | about 26,000 cells | 25,973 synthesized, 36,787 routed | 12 |
-| top's own size | about 15,000 cells | 10,565 synthesized, 24,822 routed | 15 |
-| all levels | about 223,000 placed cells | 218,254 logic cells by sign-off's count; 319,118 routed (8 x 36,787 + 24,822), taps and fill excluded | 12, 15 |
-| SLVT share | at most 28% per level | lane 8.22%, top 0.03% | 12, 15 |
-| hold buffers | under 8% of cell area | lane 7.93%, top 6.0% (14.5% in run 14) | 12, 15 |
-| lane utilization | 53% | 52.4% placed, 57.4% routed | 12 |
-| channels between lanes | at most 12 um | 9.612 um | 15 |
-| outline | about 2:1 | 605.6 x 318.9 um (1.90) | 15 |
-| layers | lane M1-M6, top M1-M7, M8-M9 power | routed within them (sign-off's routing check) | 12, 15 |
-| max transition | 160 ps data, 100 ps clock | sign-off's electrical checks pass at both levels | 12, 15 |
-| revision B margins | 120 ps data, hold 10 ps + flat gap | lane 0 endpoints and 1 net at SS; top 10 endpoints at FF under 18.4 ps, 0 nets | 12, 15 |
-| south port nets | 120 ps (revision B) | 87.5 ps worst at SS | 15 |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% (VDD) and 1.28% (VSS) at the bump sites | 12, 15 |
-| scan | 8 chains a lane, 4 at the top | 68 chains at the top ports shift in simulation (`make scan-top`) | routed netlists |
-| testbench | self-checking, BENCH PASS | 11 runs pass; coverage 100% of lines, 99.3% of branches | 12, 15 |
-| mutants | sign-off's bars | lane 29/30 and 18/20, top 28/30 and 20/20; survivors in `signoff/pending` | 12, 15 |
-| equivalence | final netlists equal to the RTL | both levels (scan_en at 0) | 12, 15 |
-| four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | |
+| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 16 |
+| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 17 |
+| all levels | about 223,000 placed cells | 218,254 logic cells by sign-off's count; 290,452 routed (8 x 33,261 + 24,364), taps and fill excluded | 16, 17 |
+| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | 16, 17 |
+| hold buffers | under 8% of cell area | lane 2.85% (7.93% in run 12), top 3.90% (6.0% in run 15) | 16, 17 |
+| lane utilization | 53% | 52.4% placed, 54.2% routed | 16 |
+| channels between lanes | at most 12 um | 9.612 um | 17 |
+| outline | about 2:1, frozen | 605.6 x 318.9 um (1.90), die area within the locked goal at both levels | 16, 17 |
+| layers | lane M1-M6, top M1-M7, M8-M9 power | routed within them (sign-off's routing check) | 16, 17 |
+| max transition | 160 ps data, 100 ps clock | sign-off's electrical checks pass at both levels (worst data 116.1 ps in the lane, 134.1 ps at the top) | 16, 17 |
+| revision B margins | hold 5 ps + flat gap under A, 120 ps data | 0 endpoints and 0 data nets at both levels in the layout tool's reading; sign-off's timer reads 12 data pins over 120 ps at the top, which the ECO repairs | 16, 17 |
+| south port nets | 120 ps (revision B) | 109.4 ps worst at SS | 17 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% (VDD) and 1.27% (VSS) at the bump sites | 16, 17 |
+| scan | 8 chains a lane, 4 at the top | 68 chains at the top ports shift in simulation (`make scan-top`) | 16, 17 |
+| testbench | self-checking, BENCH PASS | bench runs pass; coverage 100% of lines, 99.3% of branches | 16, 17 |
+| mutants | sign-off's bars | lane 29/30 and 18/20, top 28/30 and 20/20; survivors in `signoff/pending` | 16, 17 |
+| equivalence | final netlists equal to the RTL | both levels (scan_en at 0) | 16, 17 |
+| four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | 16, 17 |
 
 ## Layout of the repository
 
