@@ -190,6 +190,8 @@ def main():
         ("revb_gap_wide", "revb_counts", dict(lane_timing, HOLD_GAP="1000"), None, None,
          {"passes": record, "above": {"revb_hold_endpoints_SS": 1000}}),
         ("revb_gap_text", "revb_counts", dict(lane_timing, HOLD_GAP="ten"), None, None, {"error": "HOLD_GAP is ten"}),
+        ("revb_extra_text", "revb_counts", dict(lane_timing, REVB_HOLD_EXTRA="five"), None, None,
+         {"error": "REVB_HOLD_EXTRA is five"}),
         ("revb_two_corners", "revb_counts", dict(lane_timing, METRICS_CORNER="SS FF"), None, None,
          {"error": "not SS or FF"}),
         ("south_placed", "south_slew", top_timing, None, None, {"passes": ["south_port_slew_ps_A"]}),
