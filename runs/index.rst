@@ -226,12 +226,37 @@ files named in the last column.
      - 24,364
      - 3,374
      - :doc:`record`
+   * - 18
+     - 551af65
+     - lane B
+     - ECO, sign-off under B's limits
+     - +24.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`revision_b`
+   * - 19
+     - 551af65
+     - top B
+     - ECO, sign-off under B's limits
+     - +20.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 24,364
+     - 3,374
+     - :doc:`revision_b`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
 with taps up to run 8, and without taps from run 10 on (sign-off's figure,
 and for runs 14 and 15 the routed DEF's). From run 9 on, slack and hold are sign-off's own figures (setup at SS,
-hold at FF, extracted parasitics), and the DRC column is sign-off's DRC
+hold at FF, extracted parasitics; runs 18 and 19 under revision B's 10 ps of
+hold uncertainty), and the DRC column is sign-off's DRC
 count (the router's violation count for run 9). The top's slack leaves out
 the paths inside the lanes, which :doc:`flat_timing` covers.
 

@@ -13,6 +13,21 @@ pte_lane,setup_slack_ns,0.024844
 pte_lane,synth_cells,25973
 pte_lane,timed_endpoints,21636
 pte_lane,wire_length_um,229140
+pte_lane_b,bench_iteration_cycles,5209
+pte_lane_b,bench_point_interval,10
+pte_lane_b,cell_area_um2,4717.56
+pte_lane_b,core_area_um2,18768.4
+pte_lane_b,die_area_um2,19364.9
+pte_lane_b,eco_changed_pct,0.0120261
+pte_lane_b,excepted_endpoints,0
+pte_lane_b,exceptions,4
+pte_lane_b,hold_slack_ns,0.011921
+pte_lane_b,period_ns,1
+pte_lane_b,power_mw,39.8536
+pte_lane_b,setup_slack_ns,0.024844
+pte_lane_b,synth_cells,25973
+pte_lane_b,timed_endpoints,21636
+pte_lane_b,wire_length_um,229140
 pte_top,bench_iteration_cycles,5209
 pte_top,bench_point_interval,10
 pte_top,cell_area_um2,3373.61
@@ -30,3 +45,21 @@ pte_top,setup_slack_ns,0.020307
 pte_top,synth_cells,10565
 pte_top,timed_endpoints,23022
 pte_top,wire_length_um,517512
+pte_top_b,bench_iteration_cycles,5209
+pte_top_b,bench_point_interval,10
+pte_top_b,cell_area_um2,3374.06
+pte_top_b,core_area_um2,192767
+pte_top_b,die_area_um2,193094
+pte_top_b,eco_changed_pct,0.0697751
+pte_top_b,excepted_endpoints,292
+pte_top_b,exceptions,12
+pte_top_b,hold_slack_ns,0.009914
+pte_top_b,iteration_overhead_cycles,89
+pte_top_b,max_delays_ns,1
+pte_top_b,multicycles,7
+pte_top_b,period_ns,1
+pte_top_b,power_mw,322.823
+pte_top_b,setup_slack_ns,0.020318
+pte_top_b,synth_cells,10565
+pte_top_b,timed_endpoints,23022
+pte_top_b,wire_length_um,517390

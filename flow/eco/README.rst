@@ -40,8 +40,10 @@ A's database (``flow/pte_lane/revb.tcl``, ``flow/pte_top/revb.tcl``):
 #. The timer checks the result again; a round with pins left over starts
    again from revision A with all targets so far, at most four rounds.
 
-The lane's views of revision B are written from the ECO's result with B's
-constraints, and the rule stops when its abstract differs from revision A's,
+In runs 18 and 19 (the runs folder, Revision B) one round was enough at each
+level: 3 drivers resized in the lane and 10 at the top, and both levels
+signed off under B's limits. The lane's views of revision B are written from
+the ECO's result with B's constraints, and the rule stops when its abstract differs from revision A's,
 because the top's lane placements rest on it. The top's ECO then reads lane
 B's views.
 

@@ -22,8 +22,18 @@ through all 68 chains, the four-state run, flat timing across both levels,
 the bump feed points and the layout metrics (`9 passed, 0 failed`, 163
 minutes on 15 cores). Sign-off's DRC checks a fifth of each die's windows.
 The only open item, mutants that no input reaches, is listed in
-`signoff/pending`. Revision B, the hold and transition ECO, is described
-in `runs/revision_b.rst`.
+`signoff/pending`.
+
+Revision B (hold uncertainty 10 ps, data transition 120 ps) is signed off
+too: its ECO on the databases of runs 16 and 17 resized 3 drivers in the
+lane and 10 at the top (0.07% of the top's cells at most), and `make
+signoff-revb` gave `SIGNOFF PASS pte_lane_b` and `SIGNOFF PASS pte_top_b`
+with setup unchanged (+24.8 ps and +20.3 ps), hold +11.9 ps and +9.9 ps at
+FF, and its frozen, flat timing, scan, metrics and ECO report steps passing
+(`10 passed, 0 failed`, 135 minutes; runs 18 and 19, `runs/revision_b.rst`).
+The two revisions have not yet been run as the one `make signoff` that now
+builds and judges both; their two runs took 163 and 135 minutes one after
+the other.
 
 ## RTL freeze
 
