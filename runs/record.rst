@@ -136,7 +136,14 @@ What changed since runs 12 and 15
   2.85 of its cell area and its cells from 36,787 to 33,261.
 - The top routes its clock tree on M6 and M7, where a 180 um trunk net of
   the spine had reached 101 ps on M4 and M5, and keeps 10 ps of setup in
-  hand in its repair on extracted routes. Its hold buffers fell from 6.0% to
+  hand in its repair on extracted routes. Three other cures were tried on
+  the routed top in the development tree and dropped: cutting every clock
+  wire at 100 um raised the registers' latency by 90 ps and missed setup at
+  global route; a double-width rule on the trunk nets left two pins at
+  101.8 ps and 100.6 ps and raised the skew to 92.8 ps; moving branch
+  buffers to the middle of their loads raised the skew to 111.6 ps and left
+  two other pins over 100 ps. On M6 and M7 the tree's skew at global route
+  fell from 160 ps to 98 ps. Its hold buffers fell from 6.0% to
   3.90.
 - Both levels carry the frozen outline as a goal on ``die_area_um2`` from
   the locked limits.
