@@ -182,3 +182,4 @@ include flow/metrics/rules.mk
 include flow/flat/rules.mk
 include flow/eco/rules.mk
 include flow/handoff/rules.mk
+include flow/release/rules.mk
