@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow/release/drc_windows.py"
 
 
-def copy_run(source, target, report, drop_windows=0, garbage_window=False):
+def copy_run(source, target, report, drop_windows=0, garbage_window=False, repeat_window=False):
     (target / "drc").mkdir(parents=True)
     if report is not None:
         (target / "report.json").write_text(report)
@@ -22,6 +22,8 @@ def copy_run(source, target, report, drop_windows=0, garbage_window=False):
     for index, window in enumerate(windows):
         if garbage_window and index == 0:
             (target / "drc" / window.name).write_text("no GDS\n")
+        elif repeat_window and index == 0:
+            (target / "drc" / window.name).symlink_to(windows[1].resolve())
         else:
             (target / "drc" / window.name).symlink_to(window.resolve())
 
@@ -58,21 +60,23 @@ def main():
     def other_die(check):
         check["notes"] = [item.replace("windows", "tiles") for item in check["notes"]]
 
-    # name, report text (None: none), windows dropped, garbage window, expected message (None: pass)
+    # name, report text (None: none), windows dropped, garbage window, repeated window,
+    # expected message (None: pass)
     cases = [
-        ("good", text, 0, False, None),
-        ("report_missing", None, 0, False, "report.json: cannot read"),
-        ("report_truncated", text[: len(text) // 2], 0, False, "report.json: cannot read"),
-        ("drc_removed", changed(lambda check: check.clear()), 0, False, "no drc check with its figures"),
-        ("note_unparsed", changed(other_die), 0, False, "no note on the windows checked"),
-        ("markers_found", changed(markers), 0, False, "drc fail, 3 markers"),
-        ("window_missing", text, 1, False, "distinct window files, the note says"),
-        ("window_garbage", text, 0, True, "cannot read"),
+        ("good", text, 0, False, False, None),
+        ("report_missing", None, 0, False, False, "report.json: cannot read"),
+        ("report_truncated", text[: len(text) // 2], 0, False, False, "report.json: cannot read"),
+        ("drc_removed", changed(lambda check: check.clear()), 0, False, False, "no drc check with its figures"),
+        ("note_unparsed", changed(other_die), 0, False, False, "no note on the windows checked"),
+        ("markers_found", changed(markers), 0, False, False, "drc fail, 3 markers"),
+        ("window_missing", text, 1, False, False, "distinct window files, the note says"),
+        ("window_repeated", text, 0, False, True, "distinct window files, the note says"),
+        ("window_garbage", text, 0, True, False, "cannot read"),
     ]
     passed = failed = 0
-    for name, report_text, drop, garbage, message in cases:
+    for name, report_text, drop, garbage, repeat, message in cases:
         folder = work / name
-        copy_run(source, folder, report_text, drop, garbage)
+        copy_run(source, folder, report_text, drop, garbage, repeat)
         # the good copy twice: the same windows count once
         runs = [str(folder), str(folder)] if message is None else [str(folder)]
         result = subprocess.run([sys.executable, str(SCRIPT), "--name", name, *runs], capture_output=True, text=True)
