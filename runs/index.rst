@@ -250,12 +250,60 @@ files named in the last column.
      - 24,364
      - 3,374
      - :doc:`revision_b`
+   * - 20
+     - 3a5eb6a
+     - lane
+     - release 1.0, revision A
+     - +24.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 33,261
+     - 4,717
+     - :doc:`release`
+   * - 21
+     - 3a5eb6a
+     - top
+     - release 1.0, revision A
+     - +20.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 24,364
+     - 3,374
+     - :doc:`release`
+   * - 22
+     - 3a5eb6a
+     - lane B
+     - release 1.0, revision B
+     - +24.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`release`
+   * - 23
+     - 3a5eb6a
+     - top B
+     - release 1.0, revision B
+     - +20.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 24,364
+     - 3,374
+     - :doc:`release`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
 with taps up to run 8, and without taps from run 10 on (sign-off's figure,
 and for runs 14 and 15 the routed DEF's). From run 9 on, slack and hold are sign-off's own figures (setup at SS,
-hold at FF, extracted parasitics; runs 18 and 19 under revision B's 10 ps of
+hold at FF, extracted parasitics; runs 18, 19, 22 and 23 under revision B's 10 ps of
 hold uncertainty), and the DRC column is sign-off's DRC
 count (the router's violation count for run 9). The top's slack leaves out
 the paths inside the lanes, which :doc:`flat_timing` covers.
@@ -270,7 +318,8 @@ row, and run 9's figures come from its trial layout. Revision B counts take
 hold endpoints under 10 ps (5 ps from run 16 on, because A's constraints
 already hold 5 ps of uncertainty) plus the flat-to-block gap, data nets over
 120 ps and clock nets over 100 ps, at SS and FF, in the layout tool's reading
-of transitions.
+of transitions. Runs 22 and 23 are revision B's layouts under B's own
+constraints, so their hold count asks for the flat-to-block gap alone.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +393,42 @@ of transitions.
      - 
      - 9.612 um
      - 0, 0 (5 ps, gap 0.0 ps)
+     - 0, 0
+     - 2, 0
+     - 109.4 ps
+   * - 20
+     - 8.87%
+     - 2.85%
+     - 52.4%, 54.2%
+     - 
+     - 0, 0 (5 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 
+   * - 21
+     - 0.07%
+     - 3.90%
+     - 
+     - 9.612 um
+     - 0, 0 (5 ps, gap 0.0 ps)
+     - 0, 0
+     - 2, 0
+     - 109.4 ps
+   * - 22
+     - 8.87%
+     - 2.85%
+     - 52.4%, 54.2%
+     - 
+     - 0, 0 (0 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 
+   * - 23
+     - 0.07%
+     - 3.90%
+     - 
+     - 9.612 um
+     - 0, 0 (0 ps, gap 0.0 ps)
      - 0, 0
      - 2, 0
      - 109.4 ps

@@ -14,26 +14,59 @@ the lane (`pte_lane`, hardened once and placed eight times) and the top
 
 ![placed top level](runs/images/top_placed.png)
 
-Revision A is signed off: one `make signoff` from a clean checkout at commit
-f50c551 (runs 16 and 17 of the Runs table in `runs/`, recorded in
-`runs/record.rst`) gave `SIGNOFF PASS pte_lane` and `SIGNOFF PASS pte_top`,
-and every own check of the project passed on those layouts: scan shift
-through all 68 chains, the four-state run, flat timing across both levels,
-the bump feed points and the layout metrics (`9 passed, 0 failed`, 163
-minutes on 15 cores). Sign-off's DRC checks a fifth of each die's windows.
-The only open item, mutants that no input reaches, is listed in
-`signoff/pending`.
+## Release 1.0
 
-Revision B (hold uncertainty 10 ps, data transition 120 ps) is signed off
-too: its ECO on the databases of runs 16 and 17 resized 3 drivers in the
-lane and 10 at the top (0.07% of the top's cells at most), and `make
-signoff-revb` gave `SIGNOFF PASS pte_lane_b` and `SIGNOFF PASS pte_top_b`
-with setup unchanged (+24.8 ps and +20.3 ps), hold +11.9 ps and +9.9 ps at
-FF, and its frozen, flat timing, scan, metrics and ECO report steps passing
-(`10 passed, 0 failed`, 135 minutes; runs 18 and 19, `runs/revision_b.rst`).
-The two revisions have not yet been run as the one `make signoff` that now
-builds and judges both; their two runs took 163 and 135 minutes one after
-the other.
+Release 1.0 is commit 3a5eb6a. One `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8` from a clean clone of that commit, with an empty `build/`
+and an empty `HOME` (runs 20 to 23 of the Runs table in `runs/`, recorded in
+`runs/release.rst`), built both levels of revision A from the RTL to GDS and
+revision B by its ECO on them, and gave `SIGNOFF PASS pte_lane`, `SIGNOFF
+PASS pte_top`, `SIGNOFF PASS pte_lane_b` and `SIGNOFF PASS pte_top_b`; every
+own check of the project passed on those layouts (`19 passed, 0 failed`, 156 minutes on
+15 cores). Both revisions are signed off at both levels.
+
+- Revision A: the customer's limits (hold uncertainty 5 ps, data transition
+  160 ps).
+- Revision B: hold uncertainty 10 ps and data transition 120 ps, made by a
+  scripted ECO on revision A's routed databases that resized 3 drivers in the lane and 10 at the top (no cell
+  added; at most 0.07% of a level's instances, against 3%), with setup
+  unchanged.
+
+Sign-off's DRC checks a fifth of each die's windows, drawn by a seed. Four
+further draws on each level of revision B's layout (`make drc-seeds
+drc-windows`) found no marker; with sign-off's own draw, run again alone,
+they checked 93 of the lane's 196 windows and 1,087 of the top's 1,952 (see
+`runs/release.rst`, DRC draws).
+
+### Hand-off views
+
+`make handoff`, run on the release's databases, writes for each revision (A,
+B) and level (`pte_lane`, `pte_top`) into `build/handoff/REVISION/LEVEL/`:
+
+| File | Content |
+|---|---|
+| `LEVEL.gds` | the routed layout, the top's with the lane's merged in; the memories are empty cells of their names (black boxes) |
+| `LEVEL.lef` | the abstract: outline, pins and obstructions |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF, written one corner at a time |
+| `LEVEL.v` | the routed netlist |
+| `LEVEL.spef` | the extraction of the routed layout |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the constraints of each mode, as plain files that source nothing |
+
+and `build/handoff/MANIFEST.sha256` lists all 36 files with their
+checksums. Nothing of it is committed. `doc/integration.rst` tells chip
+integration how to use them.
+
+### Open
+
+- Mutants that no bench input reaches stay listed in `signoff/pending`
+  (sign-off's bars are met at both levels of both revisions).
+- The figures that rest on the SRAMs' typical-only timing model are
+  estimates (see `doc/integration.rst`).
+- DRC is sampled: no draw checked the other 103 of the lane's windows and
+  865 of the top's.
+- While both tops' sign-offs ran side by side in the release run, the
+  machine's used memory reached 41 GB of 47 GB, with the DRC seed runs
+  beside them (see `runs/release.rst`).
 
 ## RTL freeze
 
@@ -53,34 +86,37 @@ CI runs sign-off's coverage from the freeze on. The outlines are also goals in
 
 ## Targets and results
 
-Measured figures come from the sign-off of record of revision A, runs 16
-(lane) and 17 (top), one `make signoff` at commit f50c551 (see
-`runs/record.rst` and the Runs table in `runs/`).
+Measured figures come from the release run, runs 20 and 21 (revision A,
+lane and top) and 22 and 23 (revision B), one `make signoff` at commit
+3a5eb6a (see `runs/release.rst` and the Runs table in `runs/`). Revision B
+keeps every target of A and tightens two, marked B.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS with OCV | lane setup +24.8 ps, top +20.3 ps (sign-off); flat +20.2 ps | 16, 17 |
-| hold, 5 ps uncertainty | met at SS and FF | lane +16.9 ps, top +14.9 ps at FF; flat +15.4 ps | 16, 17 |
-| iteration overhead | at most 104 cycles | 89 (5,209 cycles at POINT_INTERVAL 10) | 17 |
-| drain latency, lane register to result port | within 7 cycles | 6 | top unit bench, 063dc17 |
-| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 16 |
-| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 17 |
-| all levels | about 223,000 placed cells | 218,254 logic cells by sign-off's count; 290,452 routed (8 x 33,261 + 24,364), taps and fill excluded | 16, 17 |
-| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | 16, 17 |
-| hold buffers | under 8% of cell area | lane 2.85% (7.93% in run 12), top 3.90% (6.0% in run 15) | 16, 17 |
-| lane utilization | 53% | 52.4% placed, 54.2% routed | 16 |
-| channels between lanes | at most 12 um | 9.612 um | 17 |
-| outline | about 2:1, frozen | 605.6 x 318.9 um (1.90), die area within the locked goal at both levels | 16, 17 |
-| layers | lane M1-M6, top M1-M7, M8-M9 power | routed within them (sign-off's routing check) | 16, 17 |
-| max transition | 160 ps data, 100 ps clock | sign-off's electrical checks pass at both levels (worst data 116.1 ps in the lane, 134.1 ps at the top) | 16, 17 |
-| revision B margins | hold 5 ps + flat gap under A, 120 ps data | 0 endpoints and 0 data nets at both levels in the layout tool's reading; sign-off's timer reads 12 data pins over 120 ps at the top, which the ECO repairs | 16, 17 |
-| south port nets | 120 ps (revision B) | 109.4 ps worst at SS | 17 |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% (VDD) and 1.27% (VSS) at the bump sites | 16, 17 |
-| scan | 8 chains a lane, 4 at the top | 68 chains at the top ports shift in simulation (`make scan-top`) | 16, 17 |
-| testbench | self-checking, BENCH PASS | bench runs pass; coverage 100% of lines, 99.3% of branches | 16, 17 |
-| mutants | sign-off's bars | lane 29/30 and 18/20, top 28/30 and 20/20; survivors in `signoff/pending` | 16, 17 |
-| equivalence | final netlists equal to the RTL | both levels (scan_en at 0) | 16, 17 |
-| four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | 16, 17 |
+| Target | Required | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | lane setup +24.8 ps, top +20.3 ps (sign-off); flat +20.24 ps | lane +24.8 ps, top +20.3 ps; flat +20.25 ps | 20-23 |
+| hold | met at SS and FF with 5 ps of uncertainty (A), 10 ps (B) | lane +16.9 ps, top +14.9 ps at FF; flat +15.39 ps | lane +11.9 ps, top +9.9 ps at FF; flat +10.40 ps | 20-23 |
+| max transition | data 160 ps (A), 120 ps (B); clock 100 ps | worst data 116.1 ps lane, 134.1 ps top; sign-off's electrical checks pass | worst data 116.1 ps lane, 111.5 ps top; pass | 20-23 |
+| ECO size | at most 3% of a level's instances added, resized or moved | | lane 4 of 33,267 (0.012%), top 17 of 24,372 (0.070%) | 22, 23 |
+| frozen in the ECO | clock tree, macros, pins, lane placements, power grid | | sign-off's frozen checks and the project's frozen geometry check pass | 22, 23 |
+| iteration overhead | at most 104 cycles | 89 (5,209 cycles at POINT_INTERVAL 10) | same RTL | 21 |
+| drain latency, lane register to result port | within 7 cycles | 6 | same RTL | top unit bench, 063dc17 |
+| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 33,261 | 20, 22 |
+| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 24,364 | 21, 23 |
+| all levels | about 223,000 placed cells | 218,254 logic cells by sign-off's count; 290,452 routed (8 x 33,261 + 24,364), taps and fill excluded | same | 20-23 |
+| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | lane 8.87%, top 0.07% | 20-23 |
+| hold buffers | under 8% of cell area | lane 2.85%, top 3.90% | lane 2.85%, top 3.90% | 20-23 |
+| lane utilization | 53% | 52.4% placed, 54.2% routed | A's placement | 20 |
+| channels between lanes | at most 12 um | 9.612 um | A's placement | 21 |
+| outline | about 2:1, frozen | 605.6 x 318.9 um (1.90), die area within the locked goal at both levels | A's outline | 20-23 |
+| layers | lane M1-M6, top M1-M7, M8-M9 power | routed within them (sign-off's routing check) | same | 20-23 |
+| south port nets | 120 ps (B) | 109.4 ps worst at SS (layout tool's reading) | within B's 120 ps data limit at sign-off | 21, 23 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% at the bump sites | lane 0.34%, top 1.35% | 20-23 |
+| DRC | no marker | 0 on sign-off's draw of windows | 0 on sign-off's draw and on four further draws | 20-23 |
+| scan | 8 chains a lane, 4 at the top | 68 chains at the top ports shift in simulation (`make scan-top`) | the same 68 chains on B's netlists (`make scan-top-b`) | 20-23 |
+| testbench | self-checking, BENCH PASS | bench runs pass; coverage 100% of lines, 99.3% of branches | same | 20-23 |
+| mutants | sign-off's bars | lane 29/30 and 18/20, top 28/30 and 20/20; survivors in `signoff/pending` | same | 20-23 |
+| equivalence | final netlists equal to the RTL | both levels (scan_en at 0) | both levels | 20-23 |
+| four-state simulation | no control output unknown after reset | 3,447 checks pass (`make fourstate`) | same RTL | 21 |
 
 ## Layout of the repository
 
@@ -131,7 +167,7 @@ part alone on revision A's layouts as they stand. Independent steps run side by 
 `runs/signoff.csv`. The tests of the own checks run them on damaged inputs
 and see them fail (`test-scan-top`, which also covers the lanes' chains at
 the top ports, `test-flat-timing`, `test-metrics`, `test-check-floorplan`,
-`test-frozen`, `test-eco-report`, `test-handoff`), and `bumps-top` fails when
+`test-frozen`, `test-eco-report`, `test-handoff`, `test-drc-windows`), and `bumps-top` fails when
 the committed feed points no longer match the grid. Other targets: `make
 synth-lane synth-top place-lane place-top`, the equivalence proofs `make
 equiv-lane equiv-top equiv-top-placed`, and the pictures `make images-lane
@@ -147,6 +183,10 @@ levels and both revisions from the routed layouts into
 LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and one plain SDC per
 mode, with `build/handoff/MANIFEST.sha256`. It rebuilds no layout stage and
 fails, naming the files, when an input is missing. The integration notes
-(`doc/integration.rst`) describe the files.
+(`doc/integration.rst`) describe the files. `make -j 8 drc-seeds` runs sign-off's drc
+alone on each level of revision B's layout under four further draws of
+windows (`DRC_SEEDS`, each run in `build/signoff/drc_seeds/`), and `make
+drc-windows` sums up each level's draws: markers, and the windows checked in
+all.
 
 `build/` holds every generated file and is never committed.
