@@ -1,0 +1,99 @@
+{
+  "top": "pte_top",
+  "files": [
+    "rtl/pte_pkg.sv",
+    "rtl/pte_clock_gate.sv",
+    "rtl/pte_sram_256x128.sv",
+    "rtl/pte_sram_256x64.sv",
+    "rtl/pte_mult_shared.sv",
+    "rtl/pte_lane_rx.sv",
+    "rtl/pte_point_store.sv",
+    "rtl/pte_issue.sv",
+    "rtl/pte_project.sv",
+    "rtl/pte_perspective.sv",
+    "rtl/pte_sampler.sv",
+    "rtl/pte_residual.sv",
+    "rtl/pte_jacobian.sv",
+    "rtl/pte_accumulate.sv",
+    "rtl/pte_lane.sv",
+    "rtl/pte_reset_sync.sv",
+    "rtl/pte_axi_regs.sv",
+    "rtl/pte_sequencer.sv",
+    "rtl/pte_fill_bcast.sv",
+    "rtl/pte_point_dist.sv",
+    "rtl/pte_reduce.sv",
+    "rtl/pte_result_port.sv",
+    "rtl/pte_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pte_tb",
+    "files": [
+      "tb/pte_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=starts",
+      "+test=resets",
+      "+test=complement",
+      "+test=edges",
+      "+test=maxsum",
+      "+test=backpressure",
+      "+test=busy",
+      "+test=overflow",
+      "+test=posequeue",
+      "+test=lanes"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pte_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "pte_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/pte_top_1100_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
