@@ -24,6 +24,9 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# speed grade settings, none for release 1.0
+FLOW_GRADE ?=
+
 include tools/tools.mk
 include flow/flow.mk
 

@@ -8,8 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # lane layout
 LANE_DIR := $(BUILD)/lane
-LANE_FLOW := flow/pte_lane/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
-LANE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LANE_DIR) FLOW_SETUP=flow/pte_lane/setup.tcl \
+LANE_FLOW := flow/pte_lane/setup.tcl $(if $(FLOW_GRADE),flow/pte_lane/grade_$(FLOW_GRADE).tcl) flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl
+LANE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE=$(FLOW_GRADE) FLOW_BUILD=$(LANE_DIR) FLOW_SETUP=flow/pte_lane/setup.tcl \
   FLOW_NETLIST=$(LANE_SYNTH_NETLIST) FLOW_SDC=$(LANE_SDC) ECO_STAGE=$(LANE_ECO_STAGE) ECO_EDITS=$(LANE_ECO)
 
 # $(call lane_stage,STAGE,SCRIPT[,SETTINGS]) runs one stage and shows its own summary lines
@@ -183,3 +183,4 @@ include flow/flat/rules.mk
 include flow/eco/rules.mk
 include flow/handoff/rules.mk
 include flow/release/rules.mk
+include flow/grade/rules.mk

@@ -12,6 +12,12 @@ HANDOFF_A_SDC_DIR ?= constraints
 HANDOFF_B_LANE ?= $(BUILD)/lane_b
 HANDOFF_B_TOP ?= $(BUILD)/top_b
 HANDOFF_B_SDC_DIR ?= $(BUILD)/eco/constraints
+# the 1.1 GHz grade, whose constraints carry the grade in their names
+HANDOFF_1100_LANE ?= $(BUILD)/lane_1100
+HANDOFF_1100_TOP ?= $(BUILD)/top_1100
+HANDOFF_1100_SDC_DIR ?= constraints
+HANDOFF_1100_SDC_TAG := _1100
+HANDOFF_KNOWN := A B 1100
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := slow typical fast
 handoff_corner_slow := SS
@@ -64,8 +70,8 @@ handoff_session = mkdir -p $(HANDOFF_WORK)/logs; \
 
 handoff:
 	@test -n "$(strip $(HANDOFF_REVISIONS))" || { echo "HANDOFF_REVISIONS names no revision"; exit 1; }
-	@test -z "$(filter-out A B,$(HANDOFF_REVISIONS))" || \
-	  { echo "unknown revisions in HANDOFF_REVISIONS: $(filter-out A B,$(HANDOFF_REVISIONS))"; exit 1; }
+	@test -z "$(filter-out $(HANDOFF_KNOWN),$(HANDOFF_REVISIONS))" || \
+	  { echo "unknown revisions in HANDOFF_REVISIONS: $(filter-out $(HANDOFF_KNOWN),$(HANDOFF_REVISIONS))"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff-lane-$$revision handoff-top-$$revision || exit 1; \
@@ -78,7 +84,7 @@ handoff-lane-%:
 	@echo "hand-off of pte_lane, revision $*, from $(HANDOFF_$*_LANE)"
 	@$(call handoff_need,revision $* lane,$(addprefix $(HANDOFF_$*_LANE)/,6_final.def 6_final.v 6_final.spef final.gds \
 	  pte_lane.lef $(foreach view,$(HANDOFF_VIEWS),pte_lane_$(view).lib)) \
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$*_SDC_DIR)/pte_lane_$(mode).sdc))
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$*_SDC_DIR)/pte_lane$(HANDOFF_$*_SDC_TAG)_$(mode).sdc))
 	@$(call handoff_after,$(HANDOFF_$*_LANE)/6_final.def,$(HANDOFF_$*_LANE)/final.gds)
 	rm -rf $(HANDOFF_DIR)/$*/lane
 	mkdir -p $(HANDOFF_DIR)/$*/lane
@@ -90,7 +96,7 @@ handoff-lane-%:
 	@$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff_session,$*_lane_$(mode),constraints,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(HANDOFF_$*_LANE) \
 	    HANDOFF_LEVEL=lane HANDOFF_NETLIST=$(HANDOFF_$*_LANE)/6_final.v HANDOFF_SPEF=$(HANDOFF_$*_LANE)/6_final.spef \
-	    HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_lane_$(mode).sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*/lane/pte_lane_$(mode).sdc) \
+	    HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_lane$(HANDOFF_$*_SDC_TAG)_$(mode).sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*/lane/pte_lane_$(mode).sdc) \
 	  $(call handoff_check_sdc,$(HANDOFF_DIR)/$*/lane/pte_lane_$(mode).sdc))
 
 # top
@@ -104,7 +110,7 @@ handoff-top-%:
 	@$(call handoff_need,revision $* top,$(addprefix $(HANDOFF_$*_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef \
 	  final.gds) \
 	  $(addprefix $(HANDOFF_$*_LANE)/,final.gds pte_lane.lef $(foreach view,$(HANDOFF_VIEWS),pte_lane_$(view).lib)) \
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$*_SDC_DIR)/pte_top_$(mode).sdc))
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$*_SDC_DIR)/pte_top$(HANDOFF_$*_SDC_TAG)_$(mode).sdc))
 	@$(call handoff_after,$(HANDOFF_$*_TOP)/6_final.def,$(HANDOFF_$*_TOP)/final.gds)
 	@$(call handoff_after,$(HANDOFF_$*_LANE)/final.gds,$(HANDOFF_$*_TOP)/final.gds)
 	rm -rf $(HANDOFF_DIR)/$*/top $(HANDOFF_WORK)/$*/top
@@ -118,13 +124,13 @@ handoff-top-%:
 	echo "abstract: $(HANDOFF_DIR)/$*/top/pte_top.lef"
 	@$(foreach view,$(HANDOFF_VIEWS), \
 	  $(call handoff_session,$*_top_$(view),views,$(call handoff_top_env,$*) VIEW_CORNER=$(handoff_corner_$(view)) \
-	    LANE_VIEW_LIB=$(HANDOFF_$*_LANE)/pte_lane_$(view).lib HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_top_func.sdc \
+	    LANE_VIEW_LIB=$(HANDOFF_$*_LANE)/pte_lane_$(view).lib HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_top$(HANDOFF_$*_SDC_TAG)_func.sdc \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/$*/top HANDOFF_WORK=$(HANDOFF_WORK)/$*/top) \
 	  $(call handoff_need,revision $* top view,$(HANDOFF_DIR)/$*/top/pte_top_$(view).lib))
 	@$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff_session,$*_top_$(mode),constraints,$(call handoff_top_env,$*) HANDOFF_LEVEL=top \
 	    HANDOFF_NETLIST=$(HANDOFF_$*_TOP)/6_final.v HANDOFF_SPEF=$(HANDOFF_$*_TOP)/6_final.spef \
-	    HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_top_$(mode).sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*/top/pte_top_$(mode).sdc) \
+	    HANDOFF_SDC=$(HANDOFF_$*_SDC_DIR)/pte_top$(HANDOFF_$*_SDC_TAG)_$(mode).sdc HANDOFF_OUT=$(HANDOFF_DIR)/$*/top/pte_top_$(mode).sdc) \
 	  $(call handoff_check_sdc,$(HANDOFF_DIR)/$*/top/pte_top_$(mode).sdc))
 
 # the checks on bad inputs, each of which must fail, and on good ones, which must pass

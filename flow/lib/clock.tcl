@@ -401,3 +401,79 @@ proc leaf_driver_input {net} {
   }
   return ""
 }
+
+# the clock gate that a register's clock comes through, across buffers, or "" where there is none
+proc clock_gate_above {term} {
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![is_buffer $driver]} {
+      return ""
+    }
+    set net NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# A clock gate whose registers are clocked early as a group gets its delay in front of the gate,
+# round by round, rather than behind it on each leaf, so that the gate's enable is checked
+# against the later clock too. Hardened blocks are left out of the mean.
+proc balance_gated_branches {clock cell window rounds} {
+  set gates [dict create]
+  set all {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend all $pin
+    set gate [clock_gate_above [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $pin
+    }
+  }
+
+  set added 0
+  set moved {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set mean [mean_arrival $all]
+    set early {}
+    dict for {name pins} $gates {
+      if {[mean_arrival $pins] < $mean - $window} {
+        lappend early $name
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach name $early {
+      set term [[[ord::get_db_block] findInst $name] findITerm CLK]
+      lassign [$term getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [escape_pattern [$term getName]]] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_gate_delay -net_name ${clock}_gate_delayed
+      incr added
+      if {$name ni $moved} {
+        lappend moved $name
+      }
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "gate balance: %d %s in front of %d of %d clock gates on %s in %d rounds" $added $cell \
+    [llength $moved] [dict size $gates] $clock $round]
+}

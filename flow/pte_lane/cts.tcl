@@ -37,8 +37,6 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # repair with the tree's latencies
-# Data nets are repaired toward 120 ps, three quarters of their limit, to leave room for routing.
-set slew_margin 25
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin

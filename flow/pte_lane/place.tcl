@@ -18,6 +18,11 @@ global_placement -density $place_density -timing_driven
 report_stage 3_global_place
 
 # repair and legalization
+# A grade may repair the first placement against a looser data limit than its own, because the
+# clock tree stage repairs every data net toward the limit again with the tree in place.
+if {[info exists place_transition]} {
+  set_max_transition $place_transition [current_design]
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -25,6 +30,7 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_design
 detailed_placement
+set_max_transition $data_transition [current_design]
 optimize_mirroring
 check_placement -verbose
 

@@ -20,7 +20,6 @@ report_stage 5_1_grt_unrepaired
 
 # repair on the global routes
 # The routes of the nets that repair and legalization touch are redone at the end of each step.
-set slew_margin 25
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin

@@ -72,3 +72,16 @@ set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction}]
 set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 # the top reads the lane's minimum period from its view, so the routed lane keeps some setup in hand
 set setup_margin 10
+
+# transitions
+# Data nets are repaired toward 120 ps, three quarters of their limit, to leave room for routing,
+# and the repair on extracted routes holds them to revision B's 120 ps.
+set data_transition 160
+set repair_transition 120
+set slew_margin 25
+
+# speed grade
+# a grade's own settings follow from a file beside this one
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}

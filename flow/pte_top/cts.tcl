@@ -5,7 +5,6 @@ foreach library {design checks reports scan clock repair regions restitch} {
 }
 
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
 restore_stage 3_place $::env(FLOW_SDC) $timing_corners
 unset_dont_use [get_lib_cells $hold_cells]
 
@@ -22,6 +21,9 @@ join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$balance_gates} {
+  balance_gated_branches clk [lindex $clock_buffers 0] $leaf_window 8
+}
 balance_register_leaves clk [lindex $clock_buffers 0] $leaf_window 8 $::env(LANE_SLOW_LIB)
 match_clock_latency axi_clk clk [lindex $clock_buffers 0]
 balance_register_leaves axi_clk [lindex $clock_buffers 0] $leaf_window 4 $::env(LANE_SLOW_LIB)
@@ -38,7 +40,6 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # repair with the tree's latencies
-set slew_margin 25
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin

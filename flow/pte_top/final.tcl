@@ -19,16 +19,13 @@ report_stage 5_2_route_unrepaired
 # repair on extracted routes
 # The layout tool's own repair on extracted routes, where it has one, comes as a hook from the
 # tool settings. A last detailed route restores the router's patches, which extraction drops.
-set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
-# Setup is kept 10 ps in hand, for the hold cells and resizing of revision B's ECO.
-set setup_margin 10
 # Data nets are held to revision B's 120 ps during that repair, as the earlier stages' slew margin
 # holds them, so that the delay cells it adds do not leave slow nets for the ECO.
-set_max_transition 120 [current_design]
+set_max_transition $repair_transition [current_design]
 if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
-set_max_transition 160 [current_design]
+set_max_transition $data_transition [current_design]
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
 report_routing 5_2_route $build_dir/reports/5_2_route_drc.rpt

@@ -5,7 +5,6 @@ foreach library {design checks reports scan clock repair regions} {
 }
 
 set timing_corners {SS FF}
-set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
 set ::clock_tree_built 1
 restore_stage 4_cts $::env(FLOW_SDC) $timing_corners
 unset_dont_use [get_lib_cells $hold_cells]
@@ -21,7 +20,6 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_unrepaired
 
 # repair on the global routes
-set slew_margin 25
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin

@@ -4,9 +4,9 @@ TOP_DIR := $(BUILD)/top
 TOP_THREADS ?= 8
 LANE_VIEWS ?= $(LANE_DIR)
 TOP_VIEWS := $(LANE_VIEWS)/pte_lane.lef $(LANE_VIEWS)/pte_lane_slow.lib $(LANE_VIEWS)/pte_lane_fast.lib
-TOP_FLOW := flow/pte_top/setup.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
+TOP_FLOW := flow/pte_top/setup.tcl $(if $(FLOW_GRADE),flow/pte_top/grade_$(FLOW_GRADE).tcl) flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
   flow/lib/regions.tcl flow/lib/restitch.tcl
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_SYNTH_NETLIST) FLOW_SDC=$(TOP_SDC) \
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE=$(FLOW_GRADE) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_SYNTH_NETLIST) FLOW_SDC=$(TOP_SDC) \
   LANE_LEF=$(LANE_VIEWS)/pte_lane.lef LANE_SLOW_LIB=$(LANE_VIEWS)/pte_lane_slow.lib \
   LANE_FAST_LIB=$(LANE_VIEWS)/pte_lane_fast.lib \
   ECO_STAGE=$(TOP_ECO_STAGE) ECO_EDITS=$(TOP_ECO)

@@ -86,3 +86,20 @@ set hold_extraction 2
 set hold_spare 3
 set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 set leaf_window 15
+set balance_gates 0
+set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
+# Setup is kept 10 ps in hand on extracted routes, for the hold cells and resizing of revision B's ECO.
+set setup_margin 10
+
+# transitions
+# Data nets are repaired toward 120 ps, three quarters of their limit, to leave room for routing,
+# and the repair on extracted routes holds them to revision B's 120 ps.
+set data_transition 160
+set repair_transition 120
+set slew_margin 25
+
+# speed grade
+# a grade's own settings follow from a file beside this one
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}

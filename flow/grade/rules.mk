@@ -1,0 +1,103 @@
+# 1.1 GHz grade
+# The grade is built by release 1.0's rules, with the same RTL, in folders of its own and with its
+# own constraints. FLOW_GRADE names the settings file that each level's setup.tcl reads after its
+# own. Release 1.0's folders and files are left as they are.
+GRADE := 1100
+GRADE_VARS = FLOW_GRADE=$(GRADE) LANE_DIR=$(BUILD)/lane_$(GRADE) TOP_DIR=$(BUILD)/top_$(GRADE) \
+  LANE_SYNTH_DIR=$(BUILD)/synth/pte_lane_$(GRADE) TOP_SYNTH_DIR=$(BUILD)/synth/pte_top_$(GRADE) \
+  LANE_SDC=constraints/pte_lane_$(GRADE)_func.sdc TOP_SDC=constraints/pte_top_$(GRADE)_func.sdc
+
+# layout of the grade
+GRADE_LAYOUT := synth-lane synth-top floorplan-lane pdn-lane place-lane cts-lane grt-lane route-lane final-lane \
+  views-lane floorplan-top pdn-top place-top cts-top grt-top route-top final-top images-lane images-top
+.PHONY: $(addsuffix -$(GRADE),$(GRADE_LAYOUT))
+
+$(addsuffix -$(GRADE),$(GRADE_LAYOUT)):
+	@$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_VARS)
+
+# both levels to GDS in one call, so that the lane's stages are made once
+.PHONY: layout-$(GRADE)
+layout-$(GRADE):
+	@$(MAKE) --no-print-directory final-lane views-lane final-top $(GRADE_VARS)
+
+# sign-off of the grade, each configuration in a folder of its own
+.PHONY: signoff-lane-$(GRADE) signoff-top-$(GRADE) early-lane-$(GRADE) early-top-$(GRADE) signoff-$(GRADE)
+
+signoff-lane-$(GRADE):
+	signoff run signoff/pte_lane_$(GRADE).toml --out $(BUILD)/signoff/pte_lane_$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-$(GRADE):
+	signoff run signoff/pte_top_$(GRADE).toml --out $(BUILD)/signoff/pte_top_$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+early-lane-$(GRADE):
+	@$(MAKE) --no-print-directory place-lane $(GRADE_VARS)
+	signoff run signoff/pte_lane_$(GRADE).toml --early $(BUILD)/lane_$(GRADE)/3_place.def \
+	  --out $(BUILD)/signoff/pte_lane_$(GRADE).early -j $(SIGNOFF_JOBS)
+
+# the top is judged on its synthesized netlist, with the lane's views of the grade
+early-top-$(GRADE):
+	@$(MAKE) --no-print-directory synth-top views-lane $(GRADE_VARS)
+	signoff run signoff/pte_top_$(GRADE).toml --early $(BUILD)/synth/pte_top_$(GRADE)/pte_top.v \
+	  --out $(BUILD)/signoff/pte_top_$(GRADE).early -j $(SIGNOFF_JOBS)
+
+# own checks of the grade
+# Each takes the grade's layouts and sign-off folders as they stand, and a missing input fails it.
+GRADE_ROUTED = $(GRADE_VARS) LANE_PLACED_NETLIST=$(BUILD)/lane_$(GRADE)/6_final.v \
+  TOP_PLACED_NETLIST=$(BUILD)/top_$(GRADE)/6_final.v LANE_CHAINS=$(BUILD)/lane_$(GRADE)/4_cts_scan_chains.txt \
+  TOP_CHAINS=$(BUILD)/top_$(GRADE)/4_cts_scan_chains.txt SCAN_WORK=$(BUILD)/scan_$(GRADE)
+GRADE_SIGNOFF_LANE := $(BUILD)/signoff/pte_lane_$(GRADE)
+GRADE_SIGNOFF_TOP := $(BUILD)/signoff/pte_top_$(GRADE)
+# The grade's constraints hold its own hold uncertainty, so the hold count asks for the
+# flat-to-block gap alone.
+GRADE_METRICS = $(GRADE_VARS) METRICS_DIR=$(BUILD)/metrics_$(GRADE) METRICS_LANE_DIR=$(BUILD)/lane_$(GRADE) \
+  METRICS_TOP_DIR=$(BUILD)/top_$(GRADE) METRICS_LANE_SIGNOFF=$(GRADE_SIGNOFF_LANE) \
+  METRICS_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) REVB_HOLD_EXTRA=0 HOLD_GAP=$(HOLD_GAP_GRADE)
+HOLD_GAP_GRADE = $(or $(shell grep -h '^flat [A-Z]* lane_hold_gap_ps' $(BUILD)/flat_$(GRADE)/*/flat.log 2>/dev/null | \
+  awk '{print $$4}' | sort -g | tail -n 1),missing)
+.PHONY: scan-lane-$(GRADE) scan-top-$(GRADE) flat-timing-$(GRADE) metrics-lane-$(GRADE) metrics-top-$(GRADE) \
+  bumps-top-$(GRADE) frozen-lane-$(GRADE) frozen-top-$(GRADE)
+
+scan-lane-$(GRADE):
+	@$(MAKE) --no-print-directory scan-lane $(GRADE_ROUTED)
+
+scan-top-$(GRADE):
+	@$(MAKE) --no-print-directory scan-top $(GRADE_ROUTED)
+
+flat-timing-$(GRADE):
+	@$(MAKE) --no-print-directory flat-timing $(GRADE_VARS) FLAT_DIR=$(BUILD)/flat_$(GRADE) \
+	  LANE_SIGNOFF=$(GRADE_SIGNOFF_LANE) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP)
+
+metrics-lane-$(GRADE):
+	@$(MAKE) --no-print-directory metrics-lane $(GRADE_METRICS)
+
+metrics-top-$(GRADE):
+	@$(MAKE) --no-print-directory metrics-top $(GRADE_METRICS)
+
+# the grade's feed points must be release 1.0's committed ones
+bumps-top-$(GRADE):
+	@$(MAKE) --no-print-directory bumps-top $(GRADE_VARS)
+
+# the grade keeps release 1.0's macros, lane placements and power grid
+frozen-lane-$(GRADE):
+	python3 flow/eco/frozen_geometry.py --a $(BUILD)/lane/6_final.def --b $(BUILD)/lane_$(GRADE)/6_final.def --level lane
+
+frozen-top-$(GRADE):
+	python3 flow/eco/frozen_geometry.py --a $(BUILD)/top/6_final.def --b $(BUILD)/top_$(GRADE)/6_final.def --level top
+
+# The grade is built to GDS beside release 1.0's revision A, whose routed layouts are the start of
+# the grade's frozen checks, and its steps then run as make signoff's do.
+GRADE_BUILD := final-lane final-top layout-$(GRADE)
+GRADE_STEPS := signoff-lane-$(GRADE) signoff-top-$(GRADE):signoff-lane-$(GRADE) bumps-top-$(GRADE) \
+  scan-lane-$(GRADE) scan-top-$(GRADE) frozen-lane-$(GRADE) frozen-top-$(GRADE) \
+  flat-timing-$(GRADE):signoff-lane-$(GRADE),signoff-top-$(GRADE) \
+  metrics-lane-$(GRADE):signoff-lane-$(GRADE),flat-timing-$(GRADE) \
+  metrics-top-$(GRADE):signoff-top-$(GRADE),flat-timing-$(GRADE)
+
+signoff-$(GRADE):
+	$(call signoff_run,$(GRADE_BUILD),$(GRADE_STEPS),$(BUILD)/signoff_steps_$(GRADE))
+
+# hand-off views of the grade, as make handoff writes release 1.0's
+.PHONY: handoff-$(GRADE)
+handoff-$(GRADE):
+	@$(MAKE) --no-print-directory handoff HANDOFF_REVISIONS=$(GRADE) HANDOFF_DIR=$(BUILD)/handoff_$(GRADE) \
+	  HANDOFF_WORK=$(BUILD)/handoff_$(GRADE)_work

@@ -1,0 +1,27 @@
+# 1.1 GHz grade
+# Outline, pins, lane placements and bump sites follow from the settings of release 1.0 above and
+# stay as they are.
+
+# libraries
+# Repairs may use SLVT cells too, where slack calls for them, within the level's 28% cap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG*}
+
+# hold
+# The grade's constraints hold 10 ps of hold uncertainty themselves, so nothing is added or kept for
+# a later revision.
+set hold_margin 0
+set hold_spare 0
+set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
+
+# transitions
+# The data limit is 120 ps, and repair aims 15 ps under it.
+set data_transition 120
+set repair_transition 120
+set slew_margin 15
+
+# clock tree
+# At 909 ps the result port's entry gates missed their enable check from result_ready by up to
+# 7.8 ps, because the delay that brought their registers to the mean stood behind each gate and
+# left the gate clocked 200 ps ahead of its registers. Early gated branches get their delay in
+# front of the gate.
+set balance_gates 1
