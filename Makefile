@@ -54,6 +54,9 @@ help:
 	@echo "revb                     revision B: the ECO on revision A's routed lane and top"
 	@echo "signoff-revb             revision B to GDS, its sign-off at both levels, its own checks and ECO reports"
 	@echo "handoff                  hand-off views of both levels and revisions (HANDOFF_REVISIONS)"
+	@echo "layout-1100              the 1.1 GHz grade of both levels to GDS, in build/lane_1100 and build/top_1100"
+	@echo "signoff-1100             the grade and release 1.0's revision A to GDS, sign-off of the grade and its own checks"
+	@echo "handoff-1100             hand-off views of the grade"
 
 synth-lane: $(LANE_SYNTH_NETLIST)
 synth-top: $(TOP_SYNTH_NETLIST)
@@ -168,7 +171,8 @@ signoff-revb:
 
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
-CI_STEPS := bench-lane bench-top mutants-top coverage-top $(PLACE_LANE) equiv-lane-placed early-lane early-top $(CHECK_FLOORPLAN)
+CI_STEPS := bench-lane bench-top mutants-top coverage-top $(PLACE_LANE) equiv-lane-placed early-lane early-top $(CHECK_FLOORPLAN) \
+  early-lane-1100 early-top-1100
 
 ci:
 	@passed=0; failed=0; \

@@ -35,17 +35,18 @@ if {![info exists ::timing_view] || !$::timing_view} {
 
 # port budgets from the spine
 # The spine's side of a lane pin keeps the 300 ps of release 1.0, because its flop, wire and
-# buffers do not shrink with the period. The earliest arrivals are those that flat timing of
-# release 1.0 measured at the fast corner, less a margin (see the budgets chapter).
+# buffers do not shrink with the period. The minimum delays are the top's earliest arrival at
+# a lane input and its latest hold need at a lane output, as flat timing of release 1.0 measured
+# them at the worse corner, each with 10 ps of margin (see the budgets chapter).
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
 set lane_inputs [get_ports {rst_n lane_id[*] bc_valid bc_kind[*] bc_row[*] bc_beat[*] bc_data[*] pt_valid pt_data[*] dr_valid dr_index[*]}]
 set lane_outputs [get_ports {done dr_data[*]}]
 set_input_delay {*}$spine -max 300 $lane_inputs
-set_input_delay {*}$spine -min 0 $lane_inputs
+set_input_delay {*}$spine -min 12 $lane_inputs
 set_output_delay {*}$spine -max 300 $lane_outputs
-set_output_delay {*}$spine -min 0 $lane_outputs
+set_output_delay {*}$spine -min -50 $lane_outputs
 
 # scan ports
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]

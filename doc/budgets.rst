@@ -110,3 +110,65 @@ The static IR drop limit of 3% of the 0.63 V supply is shared between the
 levels because their drops add: 1.0% within a lane and 2.0% at the top. IR
 analysis takes 3 mW for each fakeram_256x128 and 2 mW for each
 fakeram_256x64, which is 16 mW for the six macros of a lane.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is the same RTL in the same outline, with ``clk`` at
+909 ps and ``axi_clk`` at 1,818 ps, still divided from ``clk`` and
+aligned with it. Scan shift stays at 4 ns. It is signed off under its own
+limits: 30 ps of setup and 10 ps of hold uncertainty, 120 ps on data nets
+and 100 ps on clock nets, and the port budgets of the targets above as
+absolute delays. The cycle behaviour is release 1.0's, so an iteration on a
+full tile takes 5,209 cycles, or 4,735 ns, against the grade's goal of
+4,740 ns.
+
+Stage budget
+~~~~~~~~~~~~
+
+Every budget above that follows from the period loses the 91 ps by which
+the period shrinks. A ``clk`` stage keeps about 710 ps for logic and wire,
+and an SRAM read about 560 ps after the macro. The paths between ``clk`` and
+``axi_clk`` carry 55 ps of setup uncertainty, and the two trees share no
+cell, so the 5% derates take about 62 ps of the 620 to 700 ps of insertion
+on each side. Such a path has about 790 ps for clock-to-output, wire and
+setup.
+
+Lane port budget
+~~~~~~~~~~~~~~~~
+
+The spine's side of a lane pin is a flop, up to 60 um of wire and two or
+three buffers, none of which shrinks with the period, so it keeps its
+300 ps. The lane is left 909 - 300 - 30 = 579 ps from a pin to its first
+register and from its last register to a pin.
+
+The minimum delays of the lane's ports come from the top. Flat timing of
+release 1.0 at 1.0 GHz measured at each lane pin the earliest arrival from
+the top and the latest time to which the top's capture register needs the
+data held, from the mean clock arrival at that lane's registers (see the
+record Early arrivals at the lanes' pins). In the lane alone a minimum input
+delay of 0 stands for an arrival 8.6 ps (FF) or 18.1 ps (SS) before that
+mean, and a minimum output delay of 0 for a hold need 9.4 ps (FF) or
+13.4 ps (SS) after it. Each constraint holds at both corners, so it takes
+the worse one and keeps 10 ps of margin for the grade's own clock tree:
+
+=================== ========================= ================= ======== ===========
+Ports               Measured, from the mean   -min 0 stands for Margin   Minimum
+=================== ========================= ================= ======== ===========
+lane inputs         +14.3 ps earliest (FF)    -8.6 ps (FF)      10 ps    +12 ps
+lane outputs        +52.7 ps latest (SS)      +13.4 ps (SS)     10 ps    -50 ps
+=================== ========================= ================= ======== ===========
+
+The inputs' minimum is 14.3 + 8.6 - 10 = 12.9 ps, rounded down to 12 ps. The
+outputs' is -(52.7 - 13.4 + 10) = -49.3 ps, rounded out to -50 ps. The
+outputs' minimum is negative because the lanes' registers are clocked ahead
+of the spine's capture registers. The scan ports keep 0. Flat timing of
+the grade at both corners judges every path between the levels.
+
+Hold targets
+~~~~~~~~~~~~
+
+The grade's constraints hold its 10 ps of hold uncertainty, so no term is
+kept for a later revision. The lane repairs hold to 10 ps (the 9 ps
+flat-to-block gap and 1 ps of extraction difference) and the top to 11 ps
+(9 ps and 2 ps).

@@ -28,10 +28,11 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# every other pin is launched or captured by a register in the top's spine
+# every other pin is launched or captured by a register in the top's spine, whose earliest arrival
+# the budgets chapter derives
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.012, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

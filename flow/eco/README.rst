@@ -115,10 +115,13 @@ figure that could not be read shows as ``not read``, never as a number.
 Each item of the electrical check names the pin of least slack, not the
 pin of highest transition. Where that pin is a clock pin, held to 100 ps,
 the worst data transition cannot be read from the item and the report
-fails. Sign-off measures clock pin transition at TT only. At SS and FF the
-clock pins are held to 100 ps by the electrical check through the
-constraints' clock path limit, and the revision B counts of the Layout
-metrics document (Checks) count the clock nets over it.
+fails. Sign-off measures clock pin transition at TT only, at the registers.
+Its electrical check holds the pins of a propagated clock tree to the data
+limit, not to the constraints' 100 ps clock path limit (see the record Clock
+net transitions of release 1.0), so at SS and FF the clock nets are judged by
+the Layout metrics document (Checks), whose revision B counts count the
+clock nets over 100 ps and whose ``clock_net_slew_ps`` figures judge the
+worst.
 
 The report does not check that B was signed off with revision B's
 constraints (10 ps of hold uncertainty and 120 ps of data transition).

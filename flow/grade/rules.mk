@@ -101,3 +101,13 @@ signoff-$(GRADE):
 handoff-$(GRADE):
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISIONS=$(GRADE) HANDOFF_DIR=$(BUILD)/handoff_$(GRADE) \
 	  HANDOFF_WORK=$(BUILD)/handoff_$(GRADE)_work
+
+# sign-off's drc alone under four further draws of windows on each level of the grade, and the
+# windows checked in all, as for revision B
+GRADE_DRC = DRC_SUFFIX=_$(GRADE) DRC_NEEDS= DRC_SEED_DIR=$(BUILD)/signoff/drc_seeds_$(GRADE)
+.PHONY: drc-seeds-$(GRADE) drc-windows-$(GRADE)
+drc-seeds-$(GRADE):
+	@$(MAKE) --no-print-directory drc-seeds $(GRADE_DRC)
+
+drc-windows-$(GRADE):
+	@$(MAKE) --no-print-directory drc-windows $(GRADE_DRC)

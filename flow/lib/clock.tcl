@@ -477,3 +477,52 @@ proc balance_gated_branches {clock cell window rounds} {
   puts [format "gate balance: %d %s in front of %d of %d clock gates on %s in %d rounds" $added $cell \
     [llength $moved] [dict size $gates] $clock $round]
 }
+
+# Clock buffers whose net is over the target transition at any pin are swapped for the next
+# stronger buffer of the list, round by round, and a clock gate, which keeps its size, gets the
+# list's weakest buffer beside it. The caller legalizes the cells afterwards.
+proc size_clock_drivers {buffers target rounds parasitics} {
+  set resized 0
+  set buffered 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      set index [lsearch -exact $buffers [[$inst getMaster] getName]]
+      if {!$gate && ($index < 0 || $index == [llength $buffers] - 1)} {
+        continue
+      }
+      set output [output_term $inst]
+      set pin [get_pins -quiet [escape_pattern [$output getName]]]
+      if {[llength $pin] == 0 || ![sta::is_clock $pin] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set worst [get_property $pin slew_max]
+      foreach term [[$output getNet] getITerms] {
+        set load [get_pins -quiet [escape_pattern [$term getName]]]
+        if {[llength $load]} {
+          set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+      }
+      if {$worst <= $target} {
+        continue
+      }
+      if {$gate} {
+        lassign [$output getAvgXY] found x y
+        insert_buffer -buffer_cell [lindex $buffers 0] -net [[$output getNet] getName] \
+          -location [list [microns $x] [microns $y]] -buffer_name gate_drive -net_name gate_driven
+        incr buffered
+      } else {
+        replace_cell [$inst getName] [lindex $buffers [expr {$index + 1}]]
+        incr resized
+      }
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics $parasitics
+  }
+  puts [format "clock drivers: %d resized and %d clock gates buffered for %.0f ps in %d rounds" $resized $buffered \
+    $target $round]
+}

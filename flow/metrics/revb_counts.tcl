@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Revision B limits, counted at one corner a session. The counts are recorded, not judged, so their
-# lines always pass, and only a run that cannot load or time the design fails.
+# lines always pass. The worst clock net is judged against the clock limit, which holds in every
+# revision, because sign-off's electrical check holds the pins of a propagated tree to the data
+# limit only.
 # Under revision A's constraints, whose 5 ps of hold uncertainty is already in the slack, B's 10 ps
 # asks for 5 ps more; under B's own constraints for nothing more.
 set hold_target [setting REVB_HOLD_EXTRA 5.0]
@@ -74,4 +76,5 @@ puts [format "transition: %d nets, %d of them clock nets, worst %.1f ps on data 
 metric revb_hold_endpoints_$corner [dict size $short] record 1
 metric revb_data_slew_nets_$corner $data_over record 1
 metric revb_clock_slew_nets_$corner $clock_over record 1
+metric clock_net_slew_ps_$corner [format %.1f $worst_clock] $clock_limit [expr {$worst_clock <= $clock_limit}]
 finish

@@ -21,6 +21,12 @@ join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$clock_wire_length > 0} {
+  repair_clock_nets -max_wire_length $clock_wire_length
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+}
 if {$balance_gates} {
   balance_gated_branches clk [lindex $clock_buffers 0] $leaf_window 8
 }
@@ -48,6 +54,9 @@ repair_timing -hold -hold_margin $hold_target
 join_regions $region_reach
 detailed_placement
 repair_design -slew_margin $slew_margin
+if {$clock_slew_target > 0} {
+  size_clock_drivers $clock_buffers $clock_slew_target 4 -placement
+}
 join_regions
 detailed_placement
 check_placement -verbose

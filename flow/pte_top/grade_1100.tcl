@@ -25,3 +25,11 @@ set slew_margin 15
 # left the gate clocked 200 ps ahead of its registers. Early gated branches get their delay in
 # front of the gate.
 set balance_gates 1
+# The leaf delays of the port column hung twelve BUFx4 on one BUFx4 of the tree, whose net then
+# read 106 ps on extracted routes against the 100 ps clock limit. Clock buffers over 85 ps are
+# swapped for the next stronger one at the end of the clock tree and global route stages.
+set clock_slew_target 85
+# Two trunk nets of release 1.0's tree carry 171 and 194 um of M6 and M7 between BUFx12s, and read
+# 102.5 ps at SS on sign-off's extraction, 91 ps on the flow's. The grade's tree is buffered at
+# least every 120 um before its leaves are balanced.
+set clock_wire_length 120

@@ -35,6 +35,9 @@ repair_design -slew_margin $slew_margin
 join_regions $region_reach
 detailed_placement
 repair_design -slew_margin $slew_margin
+if {$clock_slew_target > 0} {
+  size_clock_drivers $clock_buffers $clock_slew_target 4 -global_routing
+}
 join_regions
 detailed_placement
 global_route -end_incremental

@@ -87,6 +87,8 @@ set hold_spare 3
 set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 set leaf_window 15
 set balance_gates 0
+set clock_slew_target 0
+set clock_wire_length 0
 set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
 # Setup is kept 10 ps in hand on extracted routes, for the hold cells and resizing of revision B's ECO.
 set setup_margin 10

@@ -4,14 +4,17 @@
 # windows that B's sign-off run and these runs checked in all and the markers they found.
 DRC_SEEDS ?= 101 102 103 104
 DRC_SEED_JOBS ?= 2
-DRC_SEED_DIR := $(BUILD)/signoff/drc_seeds
+DRC_SEED_DIR ?= $(BUILD)/signoff/drc_seeds
+# the configurations are pte_LEVEL$(DRC_SUFFIX), revision B's by default
+DRC_SUFFIX ?= _b
+DRC_NEEDS ?= revb-constraints
 DRC_SEED_RUNS := $(foreach level,lane top,$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
 
 .PHONY: drc-seeds drc-windows test-drc-windows $(DRC_SEED_RUNS)
 
-$(DRC_SEED_RUNS): drc-seed-%: revb-constraints
-	signoff run signoff/pte_$(word 1,$(subst -, ,$*))_b.toml --only drc --seed $(word 2,$(subst -, ,$*)) \
-	  --out $(DRC_SEED_DIR)/pte_$(word 1,$(subst -, ,$*))_b.seed$(word 2,$(subst -, ,$*)) -j $(DRC_SEED_JOBS) \
+$(DRC_SEED_RUNS): drc-seed-%: $(DRC_NEEDS)
+	signoff run signoff/pte_$(word 1,$(subst -, ,$*))$(DRC_SUFFIX).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
+	  --out $(DRC_SEED_DIR)/pte_$(word 1,$(subst -, ,$*))$(DRC_SUFFIX).seed$(word 2,$(subst -, ,$*)) -j $(DRC_SEED_JOBS) \
 	  > $(DRC_SEED_DIR)/$*.log 2>&1 || { tail -5 $(DRC_SEED_DIR)/$*.log; exit 1; }
 	@tail -1 $(DRC_SEED_DIR)/$*.log
 
@@ -24,8 +27,8 @@ drc-seeds: $(DRC_SEED_RUNS)
 
 drc-windows:
 	@status=0; for level in lane top; do \
-	  python3 flow/release/drc_windows.py --name pte_$${level}_b $(BUILD)/signoff/pte_$${level}_b \
-	    $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/pte_$${level}_b.seed$(seed)) || status=1; \
+	  python3 flow/release/drc_windows.py --name pte_$${level}$(DRC_SUFFIX) $(BUILD)/signoff/pte_$${level}$(DRC_SUFFIX) \
+	    $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/pte_$${level}$(DRC_SUFFIX).seed$(seed)) || status=1; \
 	done; exit $$status
 
 # the summary on a sign-off run folder and on damaged copies of it

@@ -140,6 +140,23 @@ def half_nets(text):
     return "\n*D_NET ".join(parts[:len(parts) // 2]) + "\n"
 
 
+# the first clock tree net gets fifty times its resistance, under its own name or its name map's index
+def slow_clock_net(text):
+    mapped = re.compile(r"^(\*\d+) clknet\S*$", re.M).search(text)
+    name = re.escape(mapped[1]) if mapped else r"clknet\S*"
+    net = re.compile(rf"^\*D_NET ({name}) .*?^\*END", re.M | re.S).search(text)
+    if not net:
+        raise ValueError("no clock net in the SPEF")
+    block = net[0]
+    head, found, tail = block.partition("*RES\n")
+    if not found:
+        raise ValueError(f"clock net {net[1]} has no resistors")
+    body, end, rest = tail.partition("*END")
+    slow = "\n".join(" ".join(line.split()[:-1] + [str(float(line.split()[-1]) * 50)]) if line.strip() else line
+                     for line in body.split("\n"))
+    return text[:net.start()] + head + found + slow + end + rest + text[net.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     for option in ("--lane", "--signoff", "--top", "--lane-sdc", "--top-sdc", "--work"):
@@ -182,7 +199,9 @@ def main():
          lambda text: move_instance(text, "u_lane7", x=700000, y=0), {"error": "holds 5 lanes, not 4"}),
         ("channels_truncated", "channels", top, placed_top, lambda text: text[:len(text) // 2],
          {"error": "DEF parser returns an error"}),
-        ("revb_routed", "revb_counts", lane_timing, None, None, {"passes": record}),
+        ("revb_routed", "revb_counts", lane_timing, None, None, {"passes": record + ("clock_net_slew_ps_SS",)}),
+        ("clock_net_slow", "revb_counts", lane_timing, spef, slow_clock_net,
+         {"passes": record, "fails": ["clock_net_slew_ps_SS"]}),
         ("revb_missing_spef", "revb_counts", dict(lane_timing, METRICS_SPEF=str(work / "absent.spef")), None, None,
          {"error": "METRICS_SPEF: .* is missing"}),
         ("revb_garbage_spef", "revb_counts", lane_timing, spef, insert_garbage, {"error": "syntax error"}),
