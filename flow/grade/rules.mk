@@ -5,7 +5,10 @@
 GRADE := 1100
 GRADE_VARS = FLOW_GRADE=$(GRADE) LANE_DIR=$(BUILD)/lane_$(GRADE) TOP_DIR=$(BUILD)/top_$(GRADE) \
   LANE_SYNTH_DIR=$(BUILD)/synth/pte_lane_$(GRADE) TOP_SYNTH_DIR=$(BUILD)/synth/pte_top_$(GRADE) \
-  LANE_SDC=constraints/pte_lane_$(GRADE)_func.sdc TOP_SDC=constraints/pte_top_$(GRADE)_func.sdc
+  LANE_SDC=constraints/pte_lane_$(GRADE)_func.sdc TOP_SDC=constraints/pte_top_$(GRADE)_func.sdc \
+  TOP_PIN_SOURCE=$(GRADE_PIN_SOURCE)
+# The grade's west pins are release 1.0's, which the pin placer would order by the grade's netlist.
+GRADE_PIN_SOURCE := $(BUILD)/top/1_floorplan.def
 
 # layout of the grade
 GRADE_LAYOUT := synth-lane synth-top floorplan-lane pdn-lane place-lane cts-lane grt-lane route-lane final-lane \
@@ -15,9 +18,11 @@ GRADE_LAYOUT := synth-lane synth-top floorplan-lane pdn-lane place-lane cts-lane
 $(addsuffix -$(GRADE),$(GRADE_LAYOUT)):
 	@$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_VARS)
 
+$(addsuffix -$(GRADE),$(filter %-top,$(GRADE_LAYOUT))): $(GRADE_PIN_SOURCE)
+
 # both levels to GDS in one call, so that the lane's stages are made once
 .PHONY: layout-$(GRADE)
-layout-$(GRADE):
+layout-$(GRADE): $(GRADE_PIN_SOURCE)
 	@$(MAKE) --no-print-directory final-lane views-lane final-top $(GRADE_VARS)
 
 # sign-off of the grade, each configuration in a folder of its own

@@ -126,6 +126,33 @@ foreach bterm [$block getBTerms] {
 }
 set spine_bottom [expr {$lane_height + $lane_halo}]
 set spine_top [expr {$north_y - $lane_halo}]
+
+# The pin placer orders the west pins by the netlist, so a build that must keep another build's
+# slot, such as a speed grade, copies each west pin's shape from that build's floorplan instead.
+proc copy_pins {def names} {
+  set block [ord::get_db_block]
+  set file [open $def]
+  set text [read $file]
+  close $file
+  set copied 0
+  foreach name $names {
+    set pattern "\n\\s+- [string map {[ \\[ ] \\]} $name] \\+ NET \[^;\]*?\\+ LAYER (\\S+) \\( (-?\\d+) (-?\\d+) \\) \\( (-?\\d+) (-?\\d+) \\)\\s+\\+ PLACED \\( (-?\\d+) (-?\\d+) \\) N ;"
+    if {![regexp $pattern $text match layer left bottom right top x y]} {
+      error "pin $name has no placed shape facing north in $def"
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] \
+      [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  return $copied
+}
+
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_bottom-$spine_top
 
 # The pins keep clear of each pair of M6 straps, which reaches the west edge, by two tracks.
@@ -141,7 +168,11 @@ dict with m6_straps {
     }
   }
 }
-place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers {*}$excluded
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  puts "pins: [copy_pins $::env(PIN_SOURCE) $west_pins] west pins copied from $::env(PIN_SOURCE)"
+} else {
+  place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers {*}$excluded
+}
 
 puts [format "outline: die %.3f x %.3f um, lanes %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
 puts [format "spacing: channels %.3f um, port column %.3f um, spine %.3f um" \

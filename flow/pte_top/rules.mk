@@ -1,12 +1,14 @@
 # top layout
 # The lane's views come from the lane's layout. LANE_VIEWS may name another folder that holds the same three files.
 TOP_DIR := $(BUILD)/top
+# a floorplan whose west pins the top copies, none for release 1.0
+TOP_PIN_SOURCE ?=
 TOP_THREADS ?= 8
 LANE_VIEWS ?= $(LANE_DIR)
 TOP_VIEWS := $(LANE_VIEWS)/pte_lane.lef $(LANE_VIEWS)/pte_lane_slow.lib $(LANE_VIEWS)/pte_lane_fast.lib
 TOP_FLOW := flow/pte_top/setup.tcl $(if $(FLOW_GRADE),flow/pte_top/grade_$(FLOW_GRADE).tcl) flow/lib/design.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
   flow/lib/regions.tcl flow/lib/restitch.tcl
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE=$(FLOW_GRADE) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_SYNTH_NETLIST) FLOW_SDC=$(TOP_SDC) \
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE=$(FLOW_GRADE) PIN_SOURCE=$(TOP_PIN_SOURCE) FLOW_BUILD=$(TOP_DIR) FLOW_NETLIST=$(TOP_SYNTH_NETLIST) FLOW_SDC=$(TOP_SDC) \
   LANE_LEF=$(LANE_VIEWS)/pte_lane.lef LANE_SLOW_LIB=$(LANE_VIEWS)/pte_lane_slow.lib \
   LANE_FAST_LIB=$(LANE_VIEWS)/pte_lane_fast.lib \
   ECO_STAGE=$(TOP_ECO_STAGE) ECO_EDITS=$(TOP_ECO)
@@ -28,7 +30,7 @@ endef
 
 $(TOP_DIR)/%.stamp: STAMP_TEXT = $(PNR) $(TOP_THREADS) $(PLATFORM_DIR) $(LANE_VIEWS)
 
-$(TOP_DIR)/1_floorplan.stamp: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/pte_top/floorplan.tcl FORCE
+$(TOP_DIR)/1_floorplan.stamp: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) $(TOP_PIN_SOURCE) flow/pte_top/floorplan.tcl FORCE
 	$(content_stamp)
 $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def &: $(TOP_DIR)/1_floorplan.stamp
 	$(call top_stage,1_floorplan,floorplan)
