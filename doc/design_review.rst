@@ -160,3 +160,57 @@ Second reading
        sticky overflow bit is set.
      - bench run ``overflow``
      - passes
+
+1.1 GHz grade
+-------------
+
+The plan of the 1.1 GHz grade was read against the requirements, the
+grade's limits, the testbench and release 1.0's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A pipeline register added where the implementation cannot close a
+       path gives 5,210 cycles an iteration, and the testbench requires
+       exactly 5,209 at ``POINT_INTERVAL`` 10. A hardened lane cannot take
+       a parameter from the top either.
+     - high
+     - The grade is an implementation of release 1.0's RTL with its cycle
+       behaviour. A path that the implementation cannot close stays open
+       with its figure.
+     - the grade's sign-off bench at 0.909 ns (``bench_iteration_cycles``),
+       and sign-off's equivalence and RTL checks of the grade's netlists
+     - passes
+   * - G2
+     - A path between ``clk`` and ``axi_clk`` shares no tree cell, so the
+       5% derates take about 62 ps of its 620 ps of insertion on both
+       sides, and release 1.0's worst top path, such a crossing at
+       +20.3 ps, reads about -70 ps at 909 ps.
+     - high
+     - The budgets chapter counts the derates on the unshared insertion of
+       each side. The plan was to place the crossing registers together near
+       the junction of the two trees. The grade's routed top met every
+       crossing with release 1.0's placement regions and its chain of
+       buffers behind ``axi_clk``, so the registers were not moved.
+     - the grade's routed top, with each crossing's slack and its launch
+       and capture latency in the runs record of the grade
+     - passes
+   * - G3
+     - Sign-off runs the power workload at the design description's first
+       clock, 1.0 ns in release 1.0's descriptions, and fails it more than
+       1% away from the constraints' 0.909 ns. Changing those descriptions
+       would break release 1.0's own check.
+     - high
+     - The grade has design descriptions of its own with ``clk`` at
+       0.909 ns and ``axi_clk`` at 1.818 ns.
+     - sign-off's power check of both configurations of the grade, with the
+       workload's clock period in the runs record of the grade
+     - passes
