@@ -7,7 +7,8 @@ design = "designs/pte_top_1100.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
-layout = "build/top_1100"
+# the routed top after its slew repair on sign-off's timer
+layout = "build/top_1100/slew"
 lane = "build/lane_1100"
 release = "build/top"
 

@@ -20,10 +20,46 @@ $(addsuffix -$(GRADE),$(GRADE_LAYOUT)):
 
 $(addsuffix -$(GRADE),$(filter %-top,$(GRADE_LAYOUT))): $(GRADE_PIN_SOURCE)
 
-# both levels to GDS in one call, so that the lane's stages are made once
-.PHONY: layout-$(GRADE)
-layout-$(GRADE): $(GRADE_PIN_SOURCE)
+# both levels to GDS in one call, so that the lane's stages are made once, and then the top's slew
+# repair
+.PHONY: layout-$(GRADE) routed-$(GRADE) slew-top-$(GRADE)
+layout-$(GRADE): routed-$(GRADE)
+	@$(MAKE) --no-print-directory slew-top-$(GRADE)
+routed-$(GRADE): $(GRADE_PIN_SOURCE)
 	@$(MAKE) --no-print-directory final-lane views-lane final-top $(GRADE_VARS)
+
+# Slew repair of the grade's top on sign-off's timer. The layout tool reads some data nets far
+# lower than sign-off does: a driver behind a resistive wire at its effective-capacitance table
+# value, and the scan enable nets, which the functional constraints hold constant, hardly at all
+# (27.6 ps against 123.5 ps at a scan flop's SE pin of the first routed top). The routed top
+# therefore goes through the rounds of revision B's ECO script under the grade's own constraints,
+# with its slew targets from sign-off's timer, until no data pin is over 97% of 120 ps, and the
+# grade's top is the result.
+GRADE_LANE := $(BUILD)/lane_$(GRADE)
+GRADE_TOP := $(BUILD)/top_$(GRADE)
+GRADE_SLEW := $(GRADE_TOP)/slew
+GRADE_SLEW_ARGS = $(call revb_args,$(GRADE_TOP),$(GRADE_SLEW),pte_top,constraints/pte_top_$(GRADE)_func.sdc,\
+  $(GRADE_LANE)/pte_lane_slow.lib,$(GRADE_LANE)/pte_lane_fast.lib)
+GRADE_SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE=$(GRADE) LANE_LEF=$(GRADE_LANE)/pte_lane.lef \
+  LANE_SLOW_LIB=$(GRADE_LANE)/pte_lane_slow.lib LANE_FAST_LIB=$(GRADE_LANE)/pte_lane_fast.lib
+
+$(GRADE_SLEW)/slew.stamp: STAMP_TEXT = $(PNR) $(TOP_THREADS) $(PLATFORM_DIR)
+$(GRADE_SLEW)/slew.stamp: $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.v $(GRADE_TOP)/6_final.spef \
+  constraints/pte_top_$(GRADE)_func.sdc $(GRADE_LANE)/pte_lane_slow.lib $(GRADE_LANE)/pte_lane_fast.lib \
+  $(TOP_FLOW) flow/pte_top/grade_$(GRADE).tcl $(ECO_FLOW) flow/pte_top/revb.tcl flow/eco/revb.py flow/eco/slew_check.tcl FORCE
+	$(content_stamp)
+$(GRADE_SLEW)/6_final.odb $(GRADE_SLEW)/6_final.def $(GRADE_SLEW)/6_final.v $(GRADE_SLEW)/6_final.spef \
+  $(GRADE_SLEW)/eco_changes.txt &: $(GRADE_SLEW)/slew.stamp
+	$(GRADE_SLEW_ENV) python3 flow/eco/revb.py $(GRADE_SLEW_ARGS) --script flow/pte_top/revb.tcl
+
+$(GRADE_SLEW)/final.gds: $(GRADE_SLEW)/6_final.def $(GRADE_LANE)/final.gds
+	python3 -c "$$GDS_MERGE" $(PLATFORM_DIR)/KLayout/asap7.lyt $< $(GRADE_SLEW)/final.part.gds pte_top \
+	  "$(filter-out %/pte_lane.lef,$(TOP_GDS_LEFS)) $(GRADE_LANE)/pte_lane.lef" "$(LANE_GDS_CELLS) $(GRADE_LANE)/final.gds"
+	mv $(GRADE_SLEW)/final.part.gds $@
+$(GRADE_SLEW)/final.def: $(GRADE_SLEW)/6_final.def
+	ln -sf $(<F) $@
+
+slew-top-$(GRADE): $(GRADE_SLEW)/final.def $(GRADE_SLEW)/final.gds
 
 # sign-off of the grade, each configuration in a folder of its own
 .PHONY: signoff-lane-$(GRADE) signoff-top-$(GRADE) early-lane-$(GRADE) early-top-$(GRADE) signoff-$(GRADE)
@@ -48,14 +84,14 @@ early-top-$(GRADE):
 # own checks of the grade
 # Each takes the grade's layouts and sign-off folders as they stand, and a missing input fails it.
 GRADE_ROUTED = $(GRADE_VARS) LANE_PLACED_NETLIST=$(BUILD)/lane_$(GRADE)/6_final.v \
-  TOP_PLACED_NETLIST=$(BUILD)/top_$(GRADE)/6_final.v LANE_CHAINS=$(BUILD)/lane_$(GRADE)/4_cts_scan_chains.txt \
+  TOP_PLACED_NETLIST=$(BUILD)/top_$(GRADE)/slew/6_final.v LANE_CHAINS=$(BUILD)/lane_$(GRADE)/4_cts_scan_chains.txt \
   TOP_CHAINS=$(BUILD)/top_$(GRADE)/4_cts_scan_chains.txt SCAN_WORK=$(BUILD)/scan_$(GRADE)
 GRADE_SIGNOFF_LANE := $(BUILD)/signoff/pte_lane_$(GRADE)
 GRADE_SIGNOFF_TOP := $(BUILD)/signoff/pte_top_$(GRADE)
 # The grade's constraints hold its own hold uncertainty, so the hold count asks for the
 # flat-to-block gap alone.
 GRADE_METRICS = $(GRADE_VARS) METRICS_DIR=$(BUILD)/metrics_$(GRADE) METRICS_LANE_DIR=$(BUILD)/lane_$(GRADE) \
-  METRICS_TOP_DIR=$(BUILD)/top_$(GRADE) METRICS_LANE_SIGNOFF=$(GRADE_SIGNOFF_LANE) \
+  METRICS_TOP_DIR=$(BUILD)/top_$(GRADE)/slew METRICS_LANE_SIGNOFF=$(GRADE_SIGNOFF_LANE) \
   METRICS_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) REVB_HOLD_EXTRA=0 HOLD_GAP=$(HOLD_GAP_GRADE)
 HOLD_GAP_GRADE = $(or $(shell grep -h '^flat [A-Z]* lane_hold_gap_ps' $(BUILD)/flat_$(GRADE)/*/flat.log 2>/dev/null | \
   awk '{print $$4}' | sort -g | tail -n 1),missing)
@@ -87,7 +123,7 @@ frozen-lane-$(GRADE):
 	python3 flow/eco/frozen_geometry.py --a $(BUILD)/lane/6_final.def --b $(BUILD)/lane_$(GRADE)/6_final.def --level lane
 
 frozen-top-$(GRADE):
-	python3 flow/eco/frozen_geometry.py --a $(BUILD)/top/6_final.def --b $(BUILD)/top_$(GRADE)/6_final.def --level top
+	python3 flow/eco/frozen_geometry.py --a $(BUILD)/top/6_final.def --b $(BUILD)/top_$(GRADE)/slew/6_final.def --level top
 
 # The grade is built to GDS beside release 1.0's revision A, whose routed layouts are the start of
 # the grade's frozen checks, and its steps then run as make signoff's do.

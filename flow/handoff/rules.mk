@@ -14,7 +14,7 @@ HANDOFF_B_TOP ?= $(BUILD)/top_b
 HANDOFF_B_SDC_DIR ?= $(BUILD)/eco/constraints
 # the 1.1 GHz grade, whose constraints carry the grade in their names
 HANDOFF_1100_LANE ?= $(BUILD)/lane_1100
-HANDOFF_1100_TOP ?= $(BUILD)/top_1100
+HANDOFF_1100_TOP ?= $(BUILD)/top_1100/slew
 HANDOFF_1100_SDC_DIR ?= constraints
 HANDOFF_1100_SDC_TAG := _1100
 HANDOFF_KNOWN := A B 1100
