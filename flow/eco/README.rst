@@ -28,9 +28,13 @@ A's database (``flow/pte_lane/revb.tcl``, ``flow/pte_top/revb.tcl``):
    buffer), once for every round that names it; a driver that is already the
    strongest gets a buffer in front of its far loads. The tool's own
    ``repair_design`` follows.
-#. Hold at SS and FF, to the flat-to-block gap (9 ps) under B's constraints,
-   with the platform's delay cells, and only where an endpoint misses it,
-   because the repair otherwise pads endpoints that meet it narrowly.
+#. Hold at SS and FF under B's constraints, to the flat-to-block gap (9 ps)
+   and the allowance for sign-off's extraction (1 ps in the lane, 2 ps at
+   the top) of the budgets chapter (Hold targets), with the platform's delay
+   cells. The repair runs only where an endpoint misses the target and pads
+   only the endpoints that miss it, with revision A's cells locked. Left to
+   its defaults it also pads endpoints that meet the target and moves and
+   resizes A's cells to make room (see the runs folder, ECO hold trial).
 #. Revision A's cells are locked while the placement is legalized, so only
    added and resized cells move. The touched nets are routed again inside an
    incremental global route and a detailed route that keeps the other wires.
@@ -39,6 +43,10 @@ A's database (``flow/pte_lane/revb.tcl``, ``flow/pte_top/revb.tcl``):
    class.
 #. The timer checks the result again; a round with pins left over starts
    again from revision A with all targets so far, at most four rounds.
+#. The ECO fails when the last round leaves a hold endpoint under the target
+   at either corner, because a further round would repeat the same repair, or
+   when it changed more than 3% of revision A's instances (``--cap``), each
+   instance counted once.
 
 In runs 18 and 19 (the runs folder, Revision B) one round was enough at each
 level: 3 drivers resized in the lane and 10 at the top, and both levels

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -29,6 +30,32 @@ def check_slew(arguments, netlist, spef, corner, out, log):
     return targets
 
 
+# hold endpoints under the target after the round, at SS and FF
+def hold_left(lines, log):
+    counts = [int(match.group(1)) for line in lines
+              if (match := re.match(r"revision B at \w+: .*, (\d+) endpoints under", line))]
+    if len(counts) != 2:
+        sys.exit(f"revb: no hold figures of revision B at SS and FF in {log}")
+    return sum(counts)
+
+
+# instances added, resized or moved, each counted once, over revision A's
+def changed_share(changes):
+    instances = None
+    changed = set()
+    for line in Path(changes).read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "instances_a":
+            instances = int(fields[1])
+        elif fields[0] in ("added", "resized", "moved"):
+            changed.add(fields[1])
+    if not instances:
+        sys.exit(f"revb: no instances_a in {changes}")
+    return len(changed), instances
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pnr", required=True)
@@ -46,6 +73,7 @@ def main():
     parser.add_argument("--limit", type=float, default=120.0)
     parser.add_argument("--share", type=float, default=0.97)
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--cap", type=float, default=3.0, help="most instances changed, percent of revision A's")
     arguments = parser.parse_args()
     arguments.libs = {"SS": arguments.libs_ss, "FF": arguments.libs_ff}
 
@@ -67,7 +95,7 @@ def main():
             target_files.append(str(out))
         if number > 0 and found == 0:
             print(f"revb: no slew miss left after round {number}")
-            return
+            break
         if number == arguments.rounds:
             sys.exit(f"revb: {found} slew misses left after {arguments.rounds} rounds")
         environment = dict(os.environ, ECO_START=arguments.start, FLOW_SDC=arguments.sdc, FLOW_BUILD=str(build),
@@ -84,6 +112,16 @@ def main():
             sys.exit(f"revb: round {number + 1} failed, log in {log}")
         shutil.copy(log, logs / "revb.log")
         netlist, spef = str(build / "6_final.v"), str(build / "6_final.spef")
+
+    # Another round starts from revision A with the same hold misses, so hold left over ends the ECO.
+    left = hold_left(lines, log)
+    changed, instances = changed_share(build / "eco_changes.txt")
+    share = 100 * changed / instances
+    print(f"revb: {left} hold endpoints left, {changed} of {instances} instances changed ({share:.3f}%)")
+    if left > 0:
+        sys.exit(f"revb: {left} hold endpoints left under the target, log in {logs / 'revb.log'}")
+    if share > arguments.cap:
+        sys.exit(f"revb: {share:.3f}% of revision A's instances changed, over {arguments.cap}%")
 
 
 if __name__ == "__main__":

@@ -32,11 +32,10 @@ proc freeze_clock_network {} {
   puts "frozen: [llength $nets] clock nets and [llength [lsort -unique $cells]] clock cells"
 }
 
-# Only cells that the ECO added or resized may move when the placement is legalized.
-proc legalize_changed {start} {
-  set block [ord::get_db_block]
+# revision A's cells that the ECO has not resized, locked in place
+proc lock_unchanged {start} {
   set held {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
       continue
@@ -46,10 +45,20 @@ proc legalize_changed {start} {
       lappend held $inst
     }
   }
-  detailed_placement
+  return $held
+}
+
+proc unlock {held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Only cells that the ECO added or resized may move when the placement is legalized.
+proc legalize_changed {start} {
+  set held [lock_unchanged $start]
+  detailed_placement
+  unlock $held
 }
 
 # change list: the instances added, resized and moved against the start, each with its class

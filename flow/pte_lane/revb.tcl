@@ -18,8 +18,9 @@ set_propagated_clock [all_clocks]
 set start [record_instances]
 set classes [dict create]
 
-# Hold is repaired to the flat-to-block gap alone, because B's constraints hold B's uncertainty.
-set eco_hold_target $hold_gap
+# Hold is repaired to the flat-to-block gap and the allowance for sign-off's extraction, without
+# B's extra uncertainty, because B's constraints hold it.
+set eco_hold_target [expr {$hold_gap + $hold_extraction}]
 # The extraction is read back as a file, because only that annotates both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/revb_start.spef
@@ -36,10 +37,15 @@ set before [record_instances]
 repair_slew_targets [read_slew_targets $::env(ECO_SLEW_TARGETS)] BUFx6f_ASAP7_75t_R
 repair_design
 set classes [classify $classes $before slew]
-# Hold repair also pads endpoints that meet the target narrowly, so it runs only where one misses.
+# Hold repair runs only where an endpoint misses the target, pads only the endpoints that miss, and
+# finds revision A's cells locked. By default it also pads endpoints that meet the target and moves
+# and resizes A's cells to make room, which under 20 ps of hold uncertainty changed 4.7% of the
+# lane's instances.
 if {$hold_misses > 0} {
   set before [record_instances]
-  repair_timing -hold -hold_margin $eco_hold_target
+  set held [lock_unchanged $start]
+  repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only
+  unlock $held
   set classes [classify $classes $before hold]
 }
 legalize_changed $start
