@@ -13,6 +13,20 @@ pte_lane,setup_slack_ns,0.024844
 pte_lane,synth_cells,25973
 pte_lane,timed_endpoints,21636
 pte_lane,wire_length_um,229140
+pte_lane_1100,bench_iteration_cycles,5209
+pte_lane_1100,bench_point_interval,10
+pte_lane_1100,cell_area_um2,5003.01
+pte_lane_1100,core_area_um2,18768.4
+pte_lane_1100,die_area_um2,19364.9
+pte_lane_1100,excepted_endpoints,0
+pte_lane_1100,exceptions,4
+pte_lane_1100,hold_slack_ns,0.010588
+pte_lane_1100,period_ns,0.909
+pte_lane_1100,power_mw,42.4748
+pte_lane_1100,setup_slack_ns,0.020037
+pte_lane_1100,synth_cells,26847
+pte_lane_1100,timed_endpoints,21636
+pte_lane_1100,wire_length_um,242945
 pte_lane_b,bench_iteration_cycles,5209
 pte_lane_b,bench_point_interval,10
 pte_lane_b,cell_area_um2,4717.56
