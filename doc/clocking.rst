@@ -103,8 +103,29 @@ the interface requires, so the trunk cannot start nearer the middle. A trunk
 100 ps shorter on both clocks would gain about 10 ps on the crossing paths. The top meets setup at sign-off
 with the tree as it is, so it was not changed for this.
 
-Resets
-------
+The 1.1 GHz grade's trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's trees are built by the same steps, with three more at the top,
+each set in the top's grade settings:
+
+* Right after the builder, every net of the tree longer than 120 um gets a
+  buffer, before the leaves are balanced. Two trunk nets of release 1.0's
+  tree run 171 and 194 um of M6 and M7 between BUFx12 stages and read
+  102.5 ps at SS on sign-off's extraction, over the 100 ps clock limit
+  (see the record Clock net transitions of release 1.0 in the runs folder).
+* A clock gate whose registers are clocked early as a group gets its delay
+  in front of the gate, before the leaves are balanced. Behind the gate the
+  same delay had left the result port's entry gates clocked 200 ps ahead
+  of their registers, and their enables from ``result_ready``, which
+  arrives 500 ps after the mean clock, missed setup by up to 40 ps after
+  the tree and 7.8 ps on extracted routes.
+* At the end of the tree and global route stages, each clock buffer whose
+  net is over 85 ps is swapped for the next stronger one, and a clock gate
+  over it gets a buffer beside its output. The leaf delays of the port
+  column had hung twelve BUFx4 on one BUFx4, at 106 ps.
+
+The lane's tree is built as in release 1.0.
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``axi_rst_n`` for ``axi_clk``. Each is sampled by a two-flop synchronizer in

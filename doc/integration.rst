@@ -168,6 +168,35 @@ same names as A's and replace them one for one. ``make handoff`` fails while
 revision B's layouts are missing, and ``HANDOFF_REVISIONS=A`` limits it to
 revision A.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is the same block for the same slot, at a faster clock.
+``clk`` runs at 909 ps (1.1 GHz) and ``axi_clk`` at 1,818 ps, still divided
+from ``clk`` with its rising edges on every second edge of ``clk``, and the
+scan shift clock stays at 4 ns. The 25 ps port skew between the clocks and
+every external delay, driver and load of :doc:`budgets` are unchanged. The
+grade is timed with 10 ps of hold uncertainty and a maximum data transition
+of 120 ps, as revision B is.
+
+The grade is built from release 1.0's RTL, so its ports, registers, reset
+behaviour and cycle counts are release 1.0's, and an iteration on a full
+tile takes the same 5,209 cycles, 4,735 ns. Its outline, every pin with its
+layer, shape, edge and order, the lanes' placements, the power grid and the
+bump feed points are release 1.0's too, so the chip takes the grade in the
+same place with the same routes to its pins and the same bumps.
+
+What differs is the implementation: synthesis and sizing for the shorter
+period, with more low-threshold cells within the 28% cap, the lane's minimum
+port delays, the hold repair, and the clock trees, whose insertion delay
+and skew the grade's timing models state. The chip's ``clk`` tree must be
+balanced against the grade's models, not release 1.0's.
+
+``make handoff-1100`` writes the grade's files in
+``build/handoff_1100/1100/<level>/`` under the same names as release 1.0's,
+with their own ``build/handoff_1100/MANIFEST.sha256``. The grade's
+constraints in the hand-off are its own, written out as for release 1.0.
+
 Estimates
 ---------
 

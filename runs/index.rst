@@ -298,6 +298,78 @@ files named in the last column.
      - 24,364
      - 3,374
      - :doc:`release`
+   * - 24
+     - before 8899699
+     - lane 1.1 GHz
+     - routed (flow's figures), repaired to 120 ps at placement
+     - +21.4
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 38,136
+     - 5,127
+     - :doc:`grade_1100`
+   * - 25
+     - 8899699
+     - lane 1.1 GHz
+     - sign-off
+     - +25.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 35,817
+     - 5,021
+     - :doc:`grade_1100`
+   * - 26
+     - before 8899699
+     - top 1.1 GHz
+     - routed (flow's figures), leaf delays behind the clock gates
+     - -7.8
+     - -70.6
+     - +11.1
+     - 
+     - 0
+     - 26,249
+     - 3,863
+     - :doc:`grade_1100`
+   * - 27
+     - 8899699
+     - top 1.1 GHz
+     - routed (flow's figures), gated branches balanced
+     - +11.0
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 26,791
+     - 3,874
+     - :doc:`grade_1100`
+   * - 28
+     - 7f21a32
+     - lane 1.1 GHz
+     - sign-off, minimum port delays
+     - +20.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 36,531
+     - 5,003
+     - :doc:`grade_1100`
+   * - 29
+     - 7f21a32
+     - top 1.1 GHz
+     - routed (flow's figures), sign-off stopped in DRC
+     - +18.2
+     - 0
+     - +11.0
+     - 
+     - 
+     - 26,230
+     - 3,891
+     - :doc:`grade_1100`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
