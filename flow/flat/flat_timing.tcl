@@ -236,6 +236,39 @@ figure hold_failing_endpoints [sta::endpoint_violation_count min]
 report_paths setup.rpt -path_delay max -group_path_count 10 -sort_by_slack
 report_paths hold.rpt -path_delay min -group_path_count 10 -sort_by_slack
 
+# paths between the clocks
+# The two trees share no cell, so the derates act on the whole insertion of both sides. Each
+# direction gets its worst setup and hold slack, and the clock latency at the launching and
+# capturing register of its worst setup path.
+proc clock_pin_arrival {pin} {
+  set clock_pins {}
+  foreach other [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+    if {[get_property $other direction] eq "input"} {
+      lappend clock_pins $other
+    }
+  }
+  if {[llength $clock_pins] != 1} {
+    error "no single clock pin at [get_full_name $pin]"
+  }
+  return [get_property $clock_pins arrival_max_rise]
+}
+foreach {from to} {axi_clk clk clk axi_clk} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $check path from $from to $to"
+    }
+    figure crossing_${from}_${to}_${check}_ps [picoseconds [get_property [lindex $paths 0] slack]]
+    if {$check eq "setup"} {
+      set worst [lindex $paths 0]
+    }
+  }
+  figure crossing_${from}_${to}_launch_ps [picoseconds [clock_pin_arrival [get_property $worst startpoint]]]
+  figure crossing_${from}_${to}_capture_ps [picoseconds [clock_pin_arrival [get_property $worst endpoint]]]
+  report_paths crossing_${from}_${to}.rpt -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+    -group_path_count 20 -sort_by_slack
+}
+
 # registers by lane
 set top_registers {}
 set lane_registers [dict create]

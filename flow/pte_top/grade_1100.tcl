@@ -33,3 +33,10 @@ set clock_slew_target 85
 # 102.5 ps at SS on sign-off's extraction, 91 ps on the flow's. The grade's tree is buffered at
 # least every 120 um before its leaves are balanced.
 set clock_wire_length 120
+
+# setup
+# Sign-off's first reading of the grade's top missed setup by 5.7 ps on one path from result_ready,
+# which the flow had read at +12.6 ps: the port budgets count from the mean clock arrival, and the
+# register nearest that mean on sign-off's extraction is clocked 18 ps later than the flow's. The
+# routed top keeps 30 ps of setup in hand.
+set setup_margin 30
