@@ -126,6 +126,40 @@ which OpenSTA found no pin over 116.4 ps at SS or FF::
     slew targets: load_slew14689 from HB1xp67_ASAP7_75t_R to BUFx2_ASAP7_75t_R
     eco changes: 0 added, 2 resized, 1 moved, 0 removed, of 25258 instances
 
+Run 30 (commit 0e11b33) was the first ``make signoff-1100`` from a clean
+clone (``SIGNOFF_JOBS=8``). Its layouts were byte for byte those above, and
+release 1.0's revision A, which it builds beside the grade, came out with
+release 1.0's DEFs. The lane passed sign-off (``SIGNOFF PASS pte_lane_1100:
+28 passed``, setup +20.0 ps, hold +10.6 ps). The top missed setup on one
+endpoint::
+
+    FAIL  slack        35 of 36 items passed, 970 s
+            fail setup/func/SS: -0.005667 ns (at least 0), result_ready to u_result_port.read_pointer[1]$_DFFE_PP_/D;
+            1 of 11340 endpoints miss, by 0.005667 ns in all
+
+``result_ready`` is timed 500 ps after the mean clock arrival, which
+sign-off takes at the register nearest that mean,
+``u_result_port.gen_entry[2].entry_word[35]``, at 743.4 ps. The read
+pointer is clocked at 625.7 ps, 118 ps ahead of it, behind a leaf that the
+balancing had judged at the mean with the placement's wire estimates. The
+flow read the same path at +12.6 ps, because the register nearest the mean
+on the flow's extraction is clocked 18 ps earlier than sign-off's. Flat
+timing of run 30 read the same miss (-6.18 ps at SS) and every other path
+met, the paths between the clocks with +32.2 ps (``axi_clk`` to ``clk``)
+and +109.8 ps (``clk`` to ``axi_clk``) of setup at SS.
+
+The top now keeps 30 ps of setup in hand in the repair on extracted routes,
+in place of 10 ps (commit d8d9123). The flow then read +31.2 ps, and
+sign-off's slack and electrical checks of the rebuilt top passed with
++10.6 ps of setup and +11.8 ps of hold::
+
+    PASS  electrical   13 of 13 items passed, 339 s
+    PASS  slack        36 of 36 items passed, 340 s
+    figures: period_ns=0.909 setup_slack_ns=0.010551 hold_slack_ns=0.011817
+
+Run 30 was stopped in the top's DRC, and the release run started again from
+a clean clone at commit d8d9123 (:doc:`release_1100`).
+
 Before and after
 ----------------
 
@@ -143,7 +177,9 @@ pins over their limit, routed           0        0        14       16       0
 Not checked in these runs
 -------------------------
 
-Run 29's DRC, drop and power were not judged, because its layout was
-replaced before its sign-off reached them with the lane's report in place.
-The crossings' latencies and slack at sign-off, the flat timing across both
-levels and the layout metrics of the grade are those of the release run.
+The DRC of runs 29 and 30's tops was not judged, because their sign-off
+was stopped before it ended. Run 29's power and drop ran without the lane's
+report and could not read it. Run 30's top passed every other check of
+sign-off, power, drop, LVS and routing among them. The crossings' latencies and slack at sign-off,
+the flat timing across both levels and the layout metrics of the grade are
+those of the release run.
