@@ -200,8 +200,9 @@ grade's limits, the testbench and release 1.0's records.
        the junction of the two trees. The grade's routed top met every
        crossing with release 1.0's placement regions and its chain of
        buffers behind ``axi_clk``, so the registers were not moved.
-     - the grade's routed top, with each crossing's slack and its launch
-       and capture latency in the runs record of the grade
+     - flat timing of the grade (``make flat-timing-1100``), which gives the
+       worst crossing of each direction with its launch and capture
+       latency, recorded for release 1.1 (+44.2 ps at SS)
      - passes
    * - G3
      - Sign-off runs the power workload at the design description's first
@@ -212,5 +213,5 @@ grade's limits, the testbench and release 1.0's records.
      - The grade has design descriptions of its own with ``clk`` at
        0.909 ns and ``axi_clk`` at 1.818 ns.
      - sign-off's power check of both configurations of the grade, with the
-       workload's clock period in the runs record of the grade
+       workload at 0.909 ns in the release 1.1 record
      - passes

@@ -370,6 +370,42 @@ files named in the last column.
      - 26,230
      - 3,891
      - :doc:`grade_1100`
+   * - 30
+     - 0e11b33
+     - top 1.1 GHz
+     - first make signoff-1100, stopped in DRC
+     - -5.7
+     - -5.7
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`grade_1100`
+   * - 31
+     - d8d9123
+     - lane 1.1 GHz
+     - release 1.1
+     - +20.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 36,531
+     - 5,003
+     - :doc:`release_1100`
+   * - 32
+     - d8d9123
+     - top 1.1 GHz
+     - release 1.1
+     - +10.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 25,251
+     - 3,538
+     - :doc:`release_1100`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
@@ -504,6 +540,24 @@ constraints, so their hold count asks for the flat-to-block gap alone.
      - 0, 0
      - 2, 0
      - 109.4 ps
+   * - 31
+     - 12.18%
+     - 2.95%
+     - 54.3%, 57.5%
+     - 
+     - 0, 0 (0 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 
+   * - 32
+     - 6.50%
+     - 3.07%
+     - 
+     - 9.612 um
+     - 0, 0 (0 ps, gap 0.0 ps)
+     - 0, 0
+     - 1, 0 (107.9 ps at SS, a miss)
+     - 66.8 ps
 
 Runs 7 and 8
 ------------

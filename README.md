@@ -8,7 +8,8 @@ the 29 sums of the normal equations (21 Hessian terms, 6 gradient terms, the
 residual energy and the point count) on a 64-bit result stream. Eight
 identical lanes, each with a 16-row band of the tile in four SRAM banks and
 512 points in two more, project, sample and accumulate one point every
-ten cycles (POINT_INTERVAL). The block is implemented in ASAP7 at 1.0 GHz as two levels:
+ten cycles (POINT_INTERVAL). The block is implemented in ASAP7 at 1.0 GHz (release 1.0) and
+at 1.1 GHz (release 1.1, the same RTL in the same slot) as two levels:
 the lane (`pte_lane`, hardened once and placed eight times) and the top
 (`pte_top`), with 48 SRAM macros in all.
 
@@ -67,6 +68,104 @@ integration how to use them.
 - While both tops' sign-offs ran side by side in the release run, the
   machine's used memory reached 41 GB of 47 GB, with the DRC seed runs
   beside them (see `runs/release.rst`).
+- Two trunk nets of the top's `clk` tree read 102.5 and 102.4 ps at SS on
+  sign-off's extraction, over the 100 ps clock transition limit. Sign-off's
+  electrical check holds the pins of a propagated tree to the data limit
+  and passes them, and the layout metrics, which now judge the worst clock
+  net, fail on them. Release 1.0's layouts stay as they are, and the miss is
+  listed in `signoff/pending` (see `runs/clock_net_check.rst`). `make
+  signoff` of release 1.0 therefore ends with `metrics-top` and
+  `metrics-top-b` failed.
+
+## Release 1.1: the 1.1 GHz grade
+
+Release 1.1 is a faster grade of the same block for the same slot: `clk` at
+0.909 ns (1.1 GHz) and `axi_clk` at 1.818 ns, built from release 1.0's RTL
+into release 1.0's outline, pins, lane placements, power grid and bump
+sites, under revision B's hold (10 ps) and transition (120 ps) limits. Its
+cycle behaviour is release 1.0's, so an iteration on a full tile takes
+5,209 cycles, 4,735 ns against the goal of 4,740 ns. The grade has its own
+constraints (`constraints/*_1100_*.sdc`), design descriptions, sign-off
+configurations (`signoff/pte_lane_1100.toml`, `signoff/pte_top_1100.toml`)
+and settings (`flow/pte_lane/grade_1100.tcl`, `flow/pte_top/grade_1100.tcl`),
+and is built in `build/lane_1100` and `build/top_1100`.
+
+One `make signoff-1100 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from a
+clean clone at commit d8d9123, with an empty `build/` and an empty `HOME`
+(runs 31 and 32, recorded in `runs/release_1100.rst`), built release 1.0's
+revision A and both levels of the grade to GDS and gave `SIGNOFF PASS
+pte_lane_1100` and `SIGNOFF PASS pte_top_1100`. Nine of the grade's ten own
+checks passed (`9 passed, 1 failed`, 102 minutes on 15 cores). The top's
+layout metrics failed on one clock net of its tree, `clknet_8_1__f_clk`,
+at 107.9 ps at SS against the 100 ps clock limit, which sign-off's
+electrical check does not judge (see Open in release 1.1). **Release 1.1 is
+therefore not signed off.** Release 1.0's revision A, built in the same
+run, came out byte for byte equal to release 1.0.
+
+![routed top of the grade](runs/images/top_1100_routed.png)
+
+The changes from release 1.0 are in the implementation only: synthesis for
+the shorter period, the lane's first placement repaired as release 1.0's,
+the lane's minimum port delays taken from the top's measured arrivals, the
+top's clock tree buffered every 120 um and its gated branches delayed ahead
+of their gates, clock buffers sized for 85 ps, the top's west pins copied
+from release 1.0, and a slew repair of the routed top on sign-off's timer.
+`runs/grade_1100.rst` records the runs that decided them.
+
+| Target | Required | Release 1.0 (revision B) | Release 1.1 | Run |
+|---|---|---|---|---|
+| core clock | 1.1 GHz at SS with OCV, 30 ps setup uncertainty | lane +24.8 ps, top +20.3 ps at 1.0 GHz | lane setup +20.0 ps, top +10.6 ps (sign-off); flat +10.04 ps | 31, 32 |
+| paths between clk and axi_clk | met with 55 ps of uncertainty and 5% OCV | top +20.3 ps | +44.16 ps at SS (launch 807 ps, capture 720 ps of insertion); flat | 32 |
+| hold | met at SS and FF with 10 ps of uncertainty | lane +11.9 ps, top +9.9 ps at FF | lane +11.9 ps, top +11.8 ps at FF; flat +11.82 ps | 31, 32 |
+| max transition | data 120 ps; clock 100 ps | data 116.1 ps lane, 111.5 ps top; clock 102.5 ps at the top (miss) | data within 120 ps (sign-off's electrical checks pass, 118.5 ps worst in the metrics); clock 69.4 ps lane, 107.9 ps top at SS (miss) | 31, 32 |
+| iteration time | at most 4,740 ns, overhead at most 104 cycles | 5,209 ns | 4,735.0 ns, 5,209 cycles, overhead 89 | 32 |
+| power, energy of the workload | recorded | lane 39.85 mW, 959 nJ; top 322.8 mW, 7,771 nJ | lane 42.47 mW, 930 nJ; top 344.4 mW, 7,544 nJ | 31, 32 |
+| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 26,847 synthesized, 36,531 routed | 31 |
+| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 10,711 synthesized, 25,251 routed | 32 |
+| all levels | about 223,000 cells | 218,254 logic cells | 225,392 logic cells | 32 |
+| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | lane 12.18%, top 6.50% | 31, 32 |
+| hold buffers | under 8% of cell area | lane 2.85%, top 3.90% | lane 2.95%, top 3.07% | 31, 32 |
+| lane utilization | 53% | 52.4% placed, 54.2% routed | 54.3% placed, 57.5% routed | 31 |
+| channels between lanes | at most 12 um | 9.612 um | 9.612 um | 32 |
+| outline, pins, lane placements, grid | release 1.0's | | sign-off's frozen check (ports, pins, pin order, outline) and the frozen geometry of macros, lanes and grid pass; bump feed points equal | 31, 32 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% | lane 0.35%, top 1.43% | 31, 32 |
+| DRC | no marker | 0 | 0 on sign-off's draws; lane 0 on four further draws | 31, 32 |
+| scan | 8 chains a lane, 4 at the top | 68 chains shift | 68 chains shift in simulation at the top ports | 32 |
+| testbench and mutants | BENCH PASS, sign-off's bars | pass; lane 29/30 and 18/20, top 28/30 and 20/20 | pass at 0.909 ns; the same mutant figures | 31, 32 |
+| equivalence | final netlists equal to the RTL | both levels | both levels, against release 1.0's RTL | 31, 32 |
+
+### Hand-off views of the grade
+
+`make handoff-1100` writes the grade's files as `make handoff` does for
+release 1.0, into `build/handoff_1100/1100/lane/` and
+`build/handoff_1100/1100/top/`, with `build/handoff_1100/MANIFEST.sha256`:
+18 files, 328 MB, and `sha256sum -c` passed on the manifest. The
+integration notes describe the grade (`doc/integration.rst`, 1.1 GHz
+grade).
+
+### DRC draws of the grade
+
+Sign-off's DRC checks a fifth of each die's windows, drawn by a seed. Four
+further draws on the grade's lane (`make drc-seeds-1100`, seeds 101 to 104,
+on the lane of the release run, whose DEF it equals) found no marker, and
+with sign-off's own draw they checked 94 of the lane's 196 windows. At the
+top only sign-off's own draw ran to its end (391 of 1,952 windows, no
+marker). Two further draws of the top were started beside the release
+runs at low priority and stopped after 151 windows between them, when the
+layout they checked was replaced, so no further draw of the top is
+counted.
+
+### Open in release 1.1
+
+- The top's clock net `clknet_8_1__f_clk` reads 107.9 ps at SS on
+  sign-off's extraction, over the 100 ps clock limit, listed in
+  `signoff/pending`. The flow sizes clock drivers for 85 ps on its own
+  extraction, which reads such nets lower than sign-off's; see
+  `runs/release_1100.rst` for the net and the cure tried after the run.
+- The top was drawn by sign-off's own DRC draw only; the four further
+  draws that release 1.0 had were run for the lane alone.
+- Mutant survivors and the estimates that rest on the SRAMs' typical-only
+  model are as in release 1.0.
 
 ## RTL freeze
 
@@ -95,7 +194,7 @@ keeps every target of A and tightens two, marked B.
 |---|---|---|---|---|
 | core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | lane setup +24.8 ps, top +20.3 ps (sign-off); flat +20.24 ps | lane +24.8 ps, top +20.3 ps; flat +20.25 ps | 20-23 |
 | hold | met at SS and FF with 5 ps of uncertainty (A), 10 ps (B) | lane +16.9 ps, top +14.9 ps at FF; flat +15.39 ps | lane +11.9 ps, top +9.9 ps at FF; flat +10.40 ps | 20-23 |
-| max transition | data 160 ps (A), 120 ps (B); clock 100 ps | worst data 116.1 ps lane, 134.1 ps top; sign-off's electrical checks pass | worst data 116.1 ps lane, 111.5 ps top; pass | 20-23 |
+| max transition | data 160 ps (A), 120 ps (B); clock 100 ps | worst data 116.1 ps lane, 134.1 ps top; sign-off's electrical checks pass; two clock nets of the top at 102.5 ps at SS, a miss (see Open) | worst data 116.1 ps lane, 111.5 ps top; the same two clock nets | 20-23 |
 | ECO size | at most 3% of a level's instances added, resized or moved | | lane 4 of 33,267 (0.012%), top 17 of 24,372 (0.070%) | 22, 23 |
 | frozen in the ECO | clock tree, macros, pins, lane placements, power grid | | sign-off's frozen checks and the project's frozen geometry check pass | 22, 23 |
 | iteration overhead | at most 104 cycles | 89 (5,209 cycles at POINT_INTERVAL 10) | same RTL | 21 |
@@ -148,8 +247,10 @@ The test command, which CI runs, is
 It runs sign-off's design and bench checks on both levels, sign-off's
 mutants and coverage over every module, the lane's layout through placement,
 the equivalence proof of the placed lane against the RTL, sign-off's early
-checks on both levels and the floorplan check, and closes with a line
-`N passed, N failed` counting those steps.
+checks on both levels and the floorplan check, the same early checks on
+both levels of the 1.1 GHz grade (the grade's lane placed, its top
+synthesized), and closes with a line `N passed, N failed` counting those
+steps.
 
 `make signoff` builds both levels from the RTL to GDS (`final-lane`,
 `views-lane`, `final-top`) and revision B by its ECO on those routed
@@ -188,5 +289,18 @@ alone on each level of revision B's layout under four further draws of
 windows (`DRC_SEEDS`, each run in `build/signoff/drc_seeds/`), and `make
 drc-windows` sums up each level's draws: markers, and the windows checked in
 all.
+
+The 1.1 GHz grade has targets of its own, each named as release 1.0's with
+`-1100`. `make layout-1100` builds both levels of the grade to GDS in
+`build/lane_1100` and `build/top_1100` (the top's slew repair on sign-off's
+timer in `build/top_1100/slew`), and `make signoff-1100` builds release
+1.0's revision A beside it, whose routed layouts are the start of the
+grade's frozen checks, signs off `pte_lane_1100` and `pte_top_1100`, and
+runs the grade's own checks: bump feed points, scan shift through all 68
+chains, frozen geometry against release 1.0, flat timing at SS and FF with
+the paths between the clocks, and the layout metrics. Its step logs go to
+`build/signoff_steps_1100/`. `make handoff-1100`, `make -j 2 drc-seeds-1100`
+with `make drc-windows-1100`, `make images-1100` and the early checks
+`early-lane-1100` and `early-top-1100`, which CI runs, complete the set.
 
 `build/` holds every generated file and is never committed.
