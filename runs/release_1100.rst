@@ -75,7 +75,12 @@ grade, top, after slew repair   ``390b83bc63470dfcf3096ad98a22b3fd8c05cd0a09c5fd
 
 Release 1.0's four hashes are those of a clean build at commit 3a5eb6a
 (``make final-lane final-top revb``, this session), which equal the copies
-of release 1.0's layouts that the machine kept. @REVB_REBUILD@
+of release 1.0's layouts that the machine kept. After the run, ``make revb`` in the same clone (layout 6
+threads, top 8) made revision B by its ECO on the run's revision A, with the
+ECO scripts of this commit, whose hold class was changed after release 1.0
+(:doc:`eco_hold_trial`), and gave release 1.0's revision B DEFs at both
+levels, in 11.4 minutes; the ECO resized the same 3 lane and 10 top
+drivers.
 
 Figures
 -------
