@@ -217,3 +217,27 @@ The hold counts take the flat-to-block gap of the run's own flat timing
 (0.00 ps), because the grade's constraints hold its 10 ps of hold
 uncertainty. The top's hold cells stand at the lane pins (604), ports
 (535), between registers (410) and on scan links (174).
+
+Cure tried after the run
+------------------------
+
+The flow's sizing of clock drivers now aims at 70 ps in place of 85 ps on
+the flow's own extraction, which reads the tree's nets about a fifth lower
+than sign-off's (commit after ed05f0b). The top was rebuilt with it in the
+development tree, from the same lane, and sign-off's slack and electrical
+checks and the layout metrics were run on it, not the whole sign-off::
+
+    PASS  electrical   13 of 13 items passed, 323 s
+    PASS  slack        36 of 36 items passed, 324 s
+    figures: period_ns=0.909 setup_slack_ns=0.025592 hold_slack_ns=0.011797
+    transition: 26812 nets, 495 of them clock nets, worst 102.9 ps on data and 90.4 ps on clock nets
+    metric clock_net_slew_ps_SS top 90.4 100.0 pass
+    metrics of pte_top: 0 checks failed
+
+The worst clock net reads 90.4 ps at SS, setup improves to +25.6 ps, and
+the SLVT share of the top rises from 6.50% to 11.69%, still far under the
+cap. The tree's stronger drivers cost setup at the clock tree stage
+(-23.4 ps, against +5.2 ps) that the later repairs recovered (+22.2 ps in
+the flow on extracted routes). Its DRC, drop, power, flat timing and scan
+were not run, and no ``make signoff-1100`` from a clean clone has been
+run with it, so release 1.1 stays the run above, with its miss.

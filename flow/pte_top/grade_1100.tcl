@@ -26,9 +26,11 @@ set slew_margin 15
 # front of the gate.
 set balance_gates 1
 # The leaf delays of the port column hung twelve BUFx4 on one BUFx4 of the tree, whose net then
-# read 106 ps on extracted routes against the 100 ps clock limit. Clock buffers over 85 ps are
-# swapped for the next stronger one at the end of the clock tree and global route stages.
-set clock_slew_target 85
+# read 106 ps on extracted routes against the 100 ps clock limit. Clock buffers over the target are
+# swapped for the next stronger one at the end of the clock tree and global route stages. The
+# flow's estimates read such nets about a fifth lower than sign-off's extraction, where a net sized
+# for 85 ps still read 107.9 ps, so the target is 70 ps.
+set clock_slew_target 70
 # Two trunk nets of release 1.0's tree carry 171 and 194 um of M6 and M7 between BUFx12s, and read
 # 102.5 ps at SS on sign-off's extraction, 91 ps on the flow's. The grade's tree is buffered at
 # least every 120 um before its leaves are balanced.
