@@ -223,7 +223,7 @@ Cure tried after the run
 
 The flow's sizing of clock drivers now aims at 70 ps in place of 85 ps on
 the flow's own extraction, which reads the tree's nets about a fifth lower
-than sign-off's (commit after ed05f0b). The top was rebuilt with it in the
+than sign-off's (commit ba06691). The top was rebuilt with it in the
 development tree, from the same lane, and sign-off's slack and electrical
 checks and the layout metrics were run on it, not the whole sign-off::
 

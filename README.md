@@ -160,8 +160,11 @@ counted.
 - The top's clock net `clknet_8_1__f_clk` reads 107.9 ps at SS on
   sign-off's extraction, over the 100 ps clock limit, listed in
   `signoff/pending`. The flow sizes clock drivers for 85 ps on its own
-  extraction, which reads such nets lower than sign-off's; see
-  `runs/release_1100.rst` for the net and the cure tried after the run.
+  extraction, which reads such nets lower than sign-off's. Commit ba06691
+  sizes them for 70 ps, and a top rebuilt with it read 90.4 ps, with
+  sign-off's slack (+25.6 ps) and electrical checks and every layout
+  metric passing; its full `make signoff-1100` from a clean clone is the
+  next run (see `runs/release_1100.rst`).
 - The top was drawn by sign-off's own DRC draw only; the four further
   draws that release 1.0 had were run for the lane alone.
 - Mutant survivors and the estimates that rest on the SRAMs' typical-only
