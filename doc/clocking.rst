@@ -121,9 +121,11 @@ each set in the top's grade settings:
   arrives 500 ps after the mean clock, missed setup by up to 40 ps after
   the tree and 7.8 ps on extracted routes.
 * At the end of the tree and global route stages, each clock buffer whose
-  net is over 85 ps is swapped for the next stronger one, and a clock gate
+  net is over 70 ps is swapped for the next stronger one, and a clock gate
   over it gets a buffer beside its output. The leaf delays of the port
-  column had hung twelve BUFx4 on one BUFx4, at 106 ps.
+  column had hung twelve BUFx4 on one BUFx4, at 106 ps. The flow's
+  estimates read these nets about a fifth lower than sign-off's
+  extraction, and release 1.1, sized for 85 ps, left one net at 107.9 ps.
 
 The lane's tree is built as in release 1.0.
 
