@@ -13,8 +13,8 @@ record finds which reading holds.
 The run
 -------
 
-The run used a clone of the repository at commit 3a5eb6a in
-``/var/cache/pte/clocknet``, whose ``build/`` holds copies of the lane, top,
+The run used a clone of the repository at commit 3a5eb6a, whose
+``build/`` holds copies of the lane, top,
 synthesis and ECO folders of a clean rebuild of release 1.0's layouts at the
 same commit. Sign-off and the project's checks ran there with four threads::
 

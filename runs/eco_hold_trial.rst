@@ -12,8 +12,8 @@ The runs
 --------
 
 The trial used a clone of the repository at commit 8930a4c, whose ECO,
-constraints and layout scripts are those of release 1.0 (3a5eb6a), in
-``/var/cache/pte/holdtrial``. Its ``build/`` held copies of the lane,
+constraints and layout scripts are those of release 1.0 (3a5eb6a). Its
+``build/`` held copies of the lane,
 synthesis and ECO folders of a clean rebuild of release 1.0 at 3a5eb6a.
 The constraints were copies of revision B's lane constraints (``make
 revb-constraints``) in both modes with ``set_clock_uncertainty -hold 20``.
