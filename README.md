@@ -139,7 +139,9 @@ from release 1.0, and a slew repair of the routed top on sign-off's timer.
 `make handoff-1100` writes the grade's files as `make handoff` does for
 release 1.0, into `build/handoff_1100/1100/lane/` and
 `build/handoff_1100/1100/top/`, with `build/handoff_1100/MANIFEST.sha256`:
-18 files, 328 MB, and `sha256sum -c` passed on the manifest. The
+18 files, 328 MB, and `sha256sum -c` passed on the manifest. They were
+written from a development build whose routed DEFs equal the release run's
+(SHA-256, see `runs/release_1100.rst`). The
 integration notes describe the grade (`doc/integration.rst`, 1.1 GHz
 grade).
 
@@ -150,10 +152,10 @@ further draws on the grade's lane (`make drc-seeds-1100`, seeds 101 to 104,
 on the lane of the release run, whose DEF it equals) found no marker, and
 with sign-off's own draw they checked 94 of the lane's 196 windows. At the
 top only sign-off's own draw ran to its end (391 of 1,952 windows, no
-marker). Two further draws of the top were started beside the release
-runs at low priority and stopped after 151 windows between them, when the
-layout they checked was replaced, so no further draw of the top is
-counted.
+marker). Two further draws of the top (seeds 101 and 102, two jobs each)
+ran beside the release run at low priority on its layout and were stopped
+after 151 of their 782 windows, because at that pace they could not end
+within the session; no further draw of the top is counted.
 
 ### Open in release 1.1
 
