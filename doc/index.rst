@@ -13,7 +13,9 @@ lanes' sums.
 
 The block is implemented in ASAP7 at 1.0 GHz as two levels: the lane
 (``pte_lane``), hardened once and placed eight times, and the top
-(``pte_top``).
+(``pte_top``). A 1.1 GHz grade of the same RTL fits the same slot (see the
+1.1 GHz grade sections of :doc:`budgets`, :doc:`clocking` and
+:doc:`integration`).
 
 .. toctree::
 
