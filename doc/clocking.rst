@@ -125,7 +125,10 @@ each set in the top's grade settings:
   over it gets a buffer beside its output. The leaf delays of the port
   column had hung twelve BUFx4 on one BUFx4, at 106 ps. The flow's
   estimates read these nets about a fifth lower than sign-off's
-  extraction, and release 1.1, sized for 85 ps, left one net at 107.9 ps.
+  extraction: sized for 85 ps, the first release run of the grade left one
+  net at 107.9 ps, and sized for 70 ps, release 1.1's worst clock net reads
+  90.4 ps at SS. The sizing looks at nets at SS, not at register pins at
+  TT, whose limit is 60 ps: release 1.1's top reads 59.989 ps there.
 
 The lane's tree is built as in release 1.0.
 

@@ -202,7 +202,7 @@ grade's limits, the testbench and release 1.0's records.
        buffers behind ``axi_clk``, so the registers were not moved.
      - flat timing of the grade (``make flat-timing-1100``), which gives the
        worst crossing of each direction with its launch and capture
-       latency, recorded for release 1.1 (+44.2 ps at SS)
+       latency, recorded for release 1.1 (+45.9 ps at SS)
      - passes
    * - G3
      - Sign-off runs the power workload at the design description's first

@@ -385,7 +385,7 @@ files named in the last column.
    * - 31
      - d8d9123
      - lane 1.1 GHz
-     - release 1.1
+     - first release run of 1.1
      - +20.0
      - 0
      - +11.9
@@ -397,7 +397,7 @@ files named in the last column.
    * - 32
      - d8d9123
      - top 1.1 GHz
-     - release 1.1
+     - first release run of 1.1, metrics-top failed
      - +10.6
      - 0
      - +11.8
@@ -406,13 +406,38 @@ files named in the last column.
      - 25,251
      - 3,538
      - :doc:`release_1100`
+   * - 33
+     - 03a8207
+     - lane 1.1 GHz
+     - release 1.1
+     - +20.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 36,531
+     - 5,003
+     - :doc:`release_1100`
+   * - 34
+     - 03a8207
+     - top 1.1 GHz
+     - release 1.1
+     - +25.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 25,764
+     - 3,628
+     - :doc:`release_1100`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
 with taps up to run 8, and without taps from run 10 on (sign-off's figure,
 and for runs 14 and 15 the routed DEF's). From run 9 on, slack and hold are sign-off's own figures (setup at SS,
 hold at FF, extracted parasitics; runs 18, 19, 22 and 23 under revision B's 10 ps of
-hold uncertainty), and the DRC column is sign-off's DRC
+hold uncertainty, and the 1.1 GHz grade's runs from 24 on under its own 10 ps, where
+sign-off's figures are given), and the DRC column is sign-off's DRC
 count (the router's violation count for run 9). The top's slack leaves out
 the paths inside the lanes, which :doc:`flat_timing` covers.
 
@@ -558,6 +583,24 @@ constraints, so their hold count asks for the flat-to-block gap alone.
      - 0, 0
      - 1, 0 (107.9 ps at SS, a miss)
      - 66.8 ps
+   * - 33
+     - 12.18%
+     - 2.95%
+     - 54.3%, 57.5%
+     - 
+     - 0, 0 (0 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 
+   * - 34
+     - 11.69%
+     - 2.87%
+     - 
+     - 9.612 um
+     - 0, 0 (0 ps, gap 0.0 ps)
+     - 0, 0
+     - 0, 0
+     - 69.4 ps
 
 Runs 7 and 8
 ------------

@@ -61,22 +61,22 @@ pte_top,timed_endpoints,23022
 pte_top,wire_length_um,517512
 pte_top_1100,bench_iteration_cycles,5209
 pte_top_1100,bench_point_interval,10
-pte_top_1100,cell_area_um2,3538.17
+pte_top_1100,cell_area_um2,3627.58
 pte_top_1100,core_area_um2,192767
 pte_top_1100,die_area_um2,193094
 pte_top_1100,excepted_endpoints,292
 pte_top_1100,exceptions,12
-pte_top_1100,hold_slack_ns,0.011817
+pte_top_1100,hold_slack_ns,0.011797
 pte_top_1100,iteration_ns,4734.98
 pte_top_1100,iteration_overhead_cycles,89
 pte_top_1100,max_delays_ns,1.909
 pte_top_1100,multicycles,7
 pte_top_1100,period_ns,0.909
-pte_top_1100,power_mw,344.368
-pte_top_1100,setup_slack_ns,0.010551
+pte_top_1100,power_mw,344.459
+pte_top_1100,setup_slack_ns,0.025592
 pte_top_1100,synth_cells,10711
 pte_top_1100,timed_endpoints,23022
-pte_top_1100,wire_length_um,501534
+pte_top_1100,wire_length_um,502467
 pte_top_b,bench_iteration_cycles,5209
 pte_top_b,bench_point_interval,10
 pte_top_b,cell_area_um2,3374.06

@@ -90,17 +90,18 @@ configurations (`signoff/pte_lane_1100.toml`, `signoff/pte_top_1100.toml`)
 and settings (`flow/pte_lane/grade_1100.tcl`, `flow/pte_top/grade_1100.tcl`),
 and is built in `build/lane_1100` and `build/top_1100`.
 
-One `make signoff-1100 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from a
-clean clone at commit d8d9123, with an empty `build/` and an empty `HOME`
-(runs 31 and 32, recorded in `runs/release_1100.rst`), built release 1.0's
-revision A and both levels of the grade to GDS and gave `SIGNOFF PASS
-pte_lane_1100` and `SIGNOFF PASS pte_top_1100`. Nine of the grade's ten own
-checks passed (`9 passed, 1 failed`, 102 minutes on 15 cores). The top's
-layout metrics failed on one clock net of its tree, `clknet_8_1__f_clk`,
-at 107.9 ps at SS against the 100 ps clock limit, which sign-off's
-electrical check does not judge (see Open in release 1.1). **Release 1.1 is
-therefore not signed off.** Release 1.0's revision A, built in the same
-run, came out byte for byte equal to release 1.0.
+Release 1.1 is commit 03a8207. One `make signoff-1100
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from a clean clone at that commit,
+with an empty `build/` and an empty `HOME` (runs 33 and 34, recorded in
+`runs/release_1100.rst`), built release 1.0's revision A and both levels of
+the grade to GDS, gave `SIGNOFF PASS pte_lane_1100` and `SIGNOFF PASS
+pte_top_1100`, and passed all ten of the grade's own checks (`10 passed,
+0 failed`, 109 minutes on 15 cores). **Release 1.1 is signed off.**
+Release 1.0's revisions A and B, built in the same clone, came out byte
+for byte equal to release 1.0. A first release run at commit d8d9123
+(runs 31 and 32) had missed the 100 ps clock limit on one net of the top's
+tree (107.9 ps at SS); commit ba06691 sizes the tree's drivers for 70 ps
+on the flow's extraction, and the worst clock net now reads 90.4 ps.
 
 ![routed top of the grade](runs/images/top_1100_routed.png)
 
@@ -108,31 +109,31 @@ The changes from release 1.0 are in the implementation only: synthesis for
 the shorter period, the lane's first placement repaired as release 1.0's,
 the lane's minimum port delays taken from the top's measured arrivals, the
 top's clock tree buffered every 120 um and its gated branches delayed ahead
-of their gates, clock buffers sized for 85 ps, the top's west pins copied
+of their gates, clock buffers sized for 70 ps, the top's west pins copied
 from release 1.0, and a slew repair of the routed top on sign-off's timer.
 `runs/grade_1100.rst` records the runs that decided them.
 
 | Target | Required | Release 1.0 (revision B) | Release 1.1 | Run |
 |---|---|---|---|---|
-| core clock | 1.1 GHz at SS with OCV, 30 ps setup uncertainty | lane +24.8 ps, top +20.3 ps at 1.0 GHz | lane setup +20.0 ps, top +10.6 ps (sign-off); flat +10.04 ps | 31, 32 |
-| paths between clk and axi_clk | met with 55 ps of uncertainty and 5% OCV | top +20.3 ps | +44.16 ps at SS (launch 807 ps, capture 720 ps of insertion); flat | 32 |
-| hold | met at SS and FF with 10 ps of uncertainty | lane +11.9 ps, top +9.9 ps at FF | lane +11.9 ps, top +11.8 ps at FF; flat +11.82 ps | 31, 32 |
-| max transition | data 120 ps; clock 100 ps | data 116.1 ps lane, 111.5 ps top; clock 102.5 ps at the top (miss) | data within 120 ps (sign-off's electrical checks pass, 118.5 ps worst in the metrics); clock 69.4 ps lane, 107.9 ps top at SS (miss) | 31, 32 |
-| iteration time | at most 4,740 ns, overhead at most 104 cycles | 5,209 ns | 4,735.0 ns, 5,209 cycles, overhead 89 | 32 |
-| power, energy of the workload | recorded | lane 39.85 mW, 959 nJ; top 322.8 mW, 7,771 nJ | lane 42.47 mW, 930 nJ; top 344.4 mW, 7,544 nJ | 31, 32 |
-| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 26,847 synthesized, 36,531 routed | 31 |
-| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 10,711 synthesized, 25,251 routed | 32 |
-| all levels | about 223,000 cells | 218,254 logic cells | 225,392 logic cells | 32 |
-| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | lane 12.18%, top 6.50% | 31, 32 |
-| hold buffers | under 8% of cell area | lane 2.85%, top 3.90% | lane 2.95%, top 3.07% | 31, 32 |
-| lane utilization | 53% | 52.4% placed, 54.2% routed | 54.3% placed, 57.5% routed | 31 |
-| channels between lanes | at most 12 um | 9.612 um | 9.612 um | 32 |
-| outline, pins, lane placements, grid | release 1.0's | | sign-off's frozen check (ports, pins, pin order, outline) and the frozen geometry of macros, lanes and grid pass; bump feed points equal | 31, 32 |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% | lane 0.35%, top 1.43% | 31, 32 |
-| DRC | no marker | 0 | 0 on sign-off's draws; lane 0 on four further draws | 31, 32 |
-| scan | 8 chains a lane, 4 at the top | 68 chains shift | 68 chains shift in simulation at the top ports | 32 |
-| testbench and mutants | BENCH PASS, sign-off's bars | pass; lane 29/30 and 18/20, top 28/30 and 20/20 | pass at 0.909 ns; the same mutant figures | 31, 32 |
-| equivalence | final netlists equal to the RTL | both levels | both levels, against release 1.0's RTL | 31, 32 |
+| core clock | 1.1 GHz at SS with OCV, 30 ps setup uncertainty | lane +24.8 ps, top +20.3 ps at 1.0 GHz | lane setup +20.0 ps, top +25.6 ps (sign-off); flat +12.34 ps | 33, 34 |
+| paths between clk and axi_clk | met with 55 ps of uncertainty and 5% OCV | top +20.3 ps | +45.94 ps at SS (launch 810 ps, capture 723 ps of insertion); flat | 34 |
+| hold | met at SS and FF with 10 ps of uncertainty | lane +11.9 ps, top +9.9 ps at FF | lane +11.9 ps, top +11.8 ps at FF; flat +11.80 ps | 33, 34 |
+| max transition | data 120 ps; clock 100 ps; clock at registers 60 ps at TT | data 116.1 ps lane, 111.5 ps top; clock 102.5 ps at the top (miss); registers 53.8 ps lane, 56.9 ps top | data within 120 ps (sign-off's electrical checks pass; 109.6 ps lane, 102.9 ps top in the metrics); clock 69.4 ps lane, 90.4 ps top at SS; registers 51.2 ps lane, 59.989 ps top (0.011 ps to spare) | 33, 34 |
+| iteration time | at most 4,740 ns, overhead at most 104 cycles | 5,209 ns | 4,735.0 ns, 5,209 cycles, overhead 89 | 34 |
+| power, energy of the workload | recorded | lane 39.85 mW, 959 nJ; top 322.8 mW, 7,771 nJ | lane 42.47 mW, 930 nJ; top 344.5 mW, 7,546 nJ | 33, 34 |
+| lane size | about 26,000 cells | 25,973 synthesized, 33,261 routed | 26,847 synthesized, 36,531 routed | 33 |
+| top's own size | about 15,000 cells | 10,565 synthesized, 24,364 routed | 10,711 synthesized, 25,764 routed | 34 |
+| all levels | about 223,000 cells | 218,254 logic cells | 225,392 logic cells | 34 |
+| SLVT share | at most 28% per level | lane 8.87%, top 0.07% | lane 12.18%, top 11.69% | 33, 34 |
+| hold buffers | under 8% of cell area | lane 2.85%, top 3.90% | lane 2.95%, top 2.87% | 33, 34 |
+| lane utilization | 53% | 52.4% placed, 54.2% routed | 54.3% placed, 57.5% routed | 33 |
+| channels between lanes | at most 12 um | 9.612 um | 9.612 um | 34 |
+| outline, pins, lane placements, grid | release 1.0's | | sign-off's frozen check (ports, pins, pin order, outline) and the frozen geometry of macros, lanes and grid pass; bump feed points equal | 33, 34 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% | lane 0.35%, top 1.43% | 33, 34 |
+| DRC | no marker | 0 | 0 on sign-off's draws; lane 0 on four further draws; the top's four further draws not yet counted | 33, 34 |
+| scan | 8 chains a lane, 4 at the top | 68 chains shift | 68 chains shift in simulation at the top ports | 34 |
+| testbench and mutants | BENCH PASS, sign-off's bars | pass; lane 29/30 and 18/20, top 28/30 and 20/20 | pass at 0.909 ns; the same mutant figures | 33, 34 |
+| equivalence | final netlists equal to the RTL | both levels | both levels, against release 1.0's RTL | 33, 34 |
 
 ### Hand-off views of the grade
 
@@ -140,8 +141,8 @@ from release 1.0, and a slew repair of the routed top on sign-off's timer.
 release 1.0, into `build/handoff_1100/1100/lane/` and
 `build/handoff_1100/1100/top/`, with `build/handoff_1100/MANIFEST.sha256`:
 18 files, 328 MB, and `sha256sum -c` passed on the manifest. They were
-written from a development build whose routed DEFs equal the release run's
-(SHA-256, see `runs/release_1100.rst`). The
+written from a development build at commit 03a8207 whose routed DEFs equal
+those of runs 33 and 34 (SHA-256, see `runs/release_1100.rst`). The
 integration notes describe the grade (`doc/integration.rst`, 1.1 GHz
 grade).
 
@@ -151,24 +152,20 @@ Sign-off's DRC checks a fifth of each die's windows, drawn by a seed. Four
 further draws on the grade's lane (`make drc-seeds-1100`, seeds 101 to 104,
 on the lane of the release run, whose DEF it equals) found no marker, and
 with sign-off's own draw they checked 94 of the lane's 196 windows. At the
-top only sign-off's own draw ran to its end (391 of 1,952 windows, no
-marker). Two further draws of the top (seeds 101 and 102, two jobs each)
-ran beside the release run at low priority on its layout and were stopped
-after 151 of their 782 windows, because at that pace they could not end
-within the session; no further draw of the top is counted.
+top, sign-off's own draw of run 34 checked 391 of 1,952 windows with no
+marker. The same four draws of the top run on the layout of run 34 (equal by
+SHA-256), four threads each; they had not ended when this section was
+written, and none of them is counted yet.
 
 ### Open in release 1.1
 
-- The top's clock net `clknet_8_1__f_clk` reads 107.9 ps at SS on
-  sign-off's extraction, over the 100 ps clock limit, listed in
-  `signoff/pending`. The flow sizes clock drivers for 85 ps on its own
-  extraction, which reads such nets lower than sign-off's. Commit ba06691
-  sizes them for 70 ps, and a top rebuilt with it read 90.4 ps, with
-  sign-off's slack (+25.6 ps) and electrical checks and every layout
-  metric passing; its full `make signoff-1100` from a clean clone is the
-  next run (see `runs/release_1100.rst`).
-- The top was drawn by sign-off's own DRC draw only; the four further
-  draws that release 1.0 had were run for the lane alone.
+- The top's clock transition at its registers at TT reads 59.989 ps
+  against sign-off's limit of 60 ps: it passes with 0.011 ps to spare. The
+  flow sizes clock drivers on clock nets at SS (70 ps on its own
+  extraction), not on register pins at TT, so it kept no margin to this
+  limit. Which leaf sets the figure was not traced.
+- The top's four further DRC draws (seeds 101 to 104) had not ended when
+  this section was written, and none of them is counted yet.
 - Mutant survivors and the estimates that rest on the SRAMs' typical-only
   model are as in release 1.0.
 
