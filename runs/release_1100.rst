@@ -57,8 +57,32 @@ its limit::
 It passes by 0.011 ps. The worst register clock pin of run 32 read
 53.6 ps, with clock drivers sized for 85 ps. The flow sizes clock drivers
 on clock nets at SS against 70 ps, not on register pins at TT against
-60 ps, so nothing in the flow kept a margin to this limit. Which leaf net
-sets this pin's transition, and why it rose, was not traced.
+60 ps, so nothing in the flow kept a margin to this limit. An OpenSTA session
+of the layout tool on sign-off's netlist and TT extraction
+(``runs/probes/clock_pin_slew.tcl``, run in the release clone after the
+run) names the net::
+
+    PROBE_CORNER=TT LANE_TYPICAL_LIB=build/lane_1100/pte_lane_typical.lib METRICS_LEVEL=top \
+      METRICS_NETLIST=build/signoff/pte_top_1100/layout/final.v \
+      METRICS_SPEF=build/signoff/pte_top_1100/parasitics/TT.spef \
+      METRICS_SDC=constraints/pte_top_1100_func.sdc FLOW_GRADE=1100 (and the metrics' LANE_* views)
+    clock pins at TT: 4820
+    63.40 ps gen_lane[0].u_bc_gate.u_icg/CLK net clknet_leaf_6_clk driver clkbuf_leaf_6_clk/Y (BUFx12_ASAP7_75t_R) loads 5
+    60.06 ps gen_lane[1].lane_pt_data[27]$_DFF_P_/CLK net clknet_0__05200_ driver clkbuf_0__05200_/Y (BUFx12_ASAP7_75t_R) loads 64
+    60.06 ps gen_lane[1].lane_pt_data[12]$_DFF_P_/CLK net clknet_0__05200_ driver clkbuf_0__05200_/Y (BUFx12_ASAP7_75t_R) loads 64
+    ...
+    59.95 ps gen_lane[1].lane_pt_data[47]$_DFF_P_/CLK net clknet_0__05200_ driver clkbuf_0__05200_/Y (BUFx12_ASAP7_75t_R) loads 64
+
+The worst registers are the 64 of lane 1's point data stage behind one
+clock gate, whose branch the tree builder left as a single BUFx12 driving
+all 64 registers; the flow's sizing had already raised it to the strongest
+buffer. This session reads 60.06 ps at the pin where sign-off reads
+59.989 ps, and six register pins at 60.00 ps or more: a weakness of the
+layout by this probe, 0.06 ps over the limit, while sign-off, which judges
+it, passes it. The first line is a clock gate's clock pin, which sign-off's
+register count (4,732 pins) leaves out, at 63.4 ps. A later layout would
+split gated branches of that size into two leaves, which the flow does not
+do.
 
 Layouts
 -------

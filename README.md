@@ -163,7 +163,11 @@ written, and none of them is counted yet.
   against sign-off's limit of 60 ps: it passes with 0.011 ps to spare. The
   flow sizes clock drivers on clock nets at SS (70 ps on its own
   extraction), not on register pins at TT, so it kept no margin to this
-  limit. Which leaf sets the figure was not traced.
+  limit. The pin is one of lane 1's 64 point data registers behind one
+  clock gate, all driven by a single BUFx12; an OpenSTA probe on the same
+  netlist and extraction reads 60.06 ps there, 0.06 ps over, and a clock
+  gate's own clock pin, which sign-off does not count, at 63.4 ps
+  (`runs/release_1100.rst`).
 - The top's four further DRC draws (seeds 101 to 104) had not ended when
   this section was written, and none of them is counted yet.
 - Mutant survivors and the estimates that rest on the SRAMs' typical-only
