@@ -10,8 +10,10 @@ the grade from the RTL to GDS, the grade's top through its slew repair,
 signed off ``pte_lane_1100`` and then ``pte_top_1100``, and ran the grade's
 own checks, with the Makefile's thread counts (layout 6 for the lane and 8
 for the top, synthesis 4, sign-off 12), three layout targets and three
-steps side by side. Two of sign-off's DRC draws of the top (see DRC draws
-below) ran beside it at the lowest priority, four threads each.
+steps side by side. Four of sign-off's DRC draws of the top (see DRC draws
+below) were started beside it at the lowest priority, four threads each;
+two of them were stopped after 26 minutes, so as to leave memory to the
+top's sign-off, and started again after the run.
 
 Runs 31 and 32, the first release run at commit d8d9123, missed one own
 check, the top's worst clock net; they are kept below under First release
