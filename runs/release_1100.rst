@@ -267,8 +267,24 @@ the grade's lane, whose DEF is unchanged from run 31, four further draws
 (``make drc-seeds-1100``, seeds 101 to 104) found no marker, and with
 sign-off's own draw checked 94 of its 196 windows. On the top, the same
 four draws ran on the layout of this run (by its SHA-256 above), two of
-them beside the run and two after it. They had not ended when this record was written, and none
-of them is counted yet.
+them beside the run and two after it. All four passed with no marker, and ``make
+drc-windows-1100`` summed up the draws of each level with sign-off's own
+draw of runs 33 and 34::
+
+    windows checked in all: 94 of 196 (48.0%), by 5 runs; markers in all: 0
+    drc windows pte_lane_1100 pass
+    build/signoff/pte_top_1100                       pass         0   628564  391 of 1952
+    ...seed101                                       pass         0   624032  391 of 1952
+    ...seed102                                       pass         0   628039  391 of 1952
+    ...seed103                                       pass         0   621063  391 of 1952
+    ...seed104                                       pass         0   620962  391 of 1952
+    windows checked in all: 1089 of 1952 (55.8%), by 5 runs; markers in all: 0
+    drc windows pte_top_1100 pass
+
+The top's draws took 12,300 s (seeds 101 and 102, partly beside the run)
+and 9,100 s (seeds 103 and 104) with four threads each, about 95 s a
+window a thread. The stock markers are those of the 14 or 15 rules that
+stock blocks break too, which sign-off does not judge.
 
 First release run
 -----------------

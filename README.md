@@ -130,7 +130,7 @@ from release 1.0, and a slew repair of the routed top on sign-off's timer.
 | channels between lanes | at most 12 um | 9.612 um | 9.612 um | 34 |
 | outline, pins, lane placements, grid | release 1.0's | | sign-off's frozen check (ports, pins, pin order, outline) and the frozen geometry of macros, lanes and grid pass; bump feed points equal | 33, 34 |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.34%, top 1.35% | lane 0.35%, top 1.43% | 33, 34 |
-| DRC | no marker | 0 | 0 on sign-off's draws; lane 0 on four further draws; the top's four further draws not yet counted | 33, 34 |
+| DRC | no marker | 0 | 0 on sign-off's draws; 0 on four further draws of each level (94 of 196 lane windows, 1,089 of 1,952 top windows checked in all) | 33, 34 |
 | scan | 8 chains a lane, 4 at the top | 68 chains shift | 68 chains shift in simulation at the top ports | 34 |
 | testbench and mutants | BENCH PASS, sign-off's bars | pass; lane 29/30 and 18/20, top 28/30 and 20/20 | pass at 0.909 ns; the same mutant figures | 33, 34 |
 | equivalence | final netlists equal to the RTL | both levels | both levels, against release 1.0's RTL | 33, 34 |
@@ -153,9 +153,9 @@ further draws on the grade's lane (`make drc-seeds-1100`, seeds 101 to 104,
 on the lane of the release run, whose DEF it equals) found no marker, and
 with sign-off's own draw they checked 94 of the lane's 196 windows. At the
 top, sign-off's own draw of run 34 checked 391 of 1,952 windows with no
-marker. The same four draws of the top run on the layout of run 34 (equal by
-SHA-256), four threads each; they had not ended when this section was
-written, and none of them is counted yet.
+marker. The same four draws of the top, on the layout of run 34 (equal by
+SHA-256), found no marker either, and with sign-off's own draw checked
+1,089 of its 1,952 windows (`make drc-windows-1100`).
 
 ### Open in release 1.1
 
@@ -168,8 +168,8 @@ written, and none of them is counted yet.
   netlist and extraction reads 60.06 ps there, 0.06 ps over, and a clock
   gate's own clock pin, which sign-off does not count, at 63.4 ps
   (`runs/release_1100.rst`).
-- The top's four further DRC draws (seeds 101 to 104) had not ended when
-  this section was written, and none of them is counted yet.
+- Sign-off's DRC, with its own and four further draws, checked 48% of the
+  lane's windows and 56% of the top's; the rest were not checked.
 - Mutant survivors and the estimates that rest on the SRAMs' typical-only
   model are as in release 1.0.
 
