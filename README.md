@@ -101,7 +101,11 @@ Release 1.0's revisions A and B, built in the same clone, came out byte
 for byte equal to release 1.0. A first release run at commit d8d9123
 (runs 31 and 32) had missed the 100 ps clock limit on one net of the top's
 tree (107.9 ps at SS); commit ba06691 sizes the tree's drivers for 70 ps
-on the flow's extraction, and the worst clock net now reads 90.4 ps.
+on the flow's extraction, and the worst clock net now reads 90.4 ps. Later
+commits change no design, constraint or flow file: only the run records
+(`runs/`, with `runs/signoff.csv` renewed by that run's `--record`), the
+documents, the top's picture, and `signoff/pending`, which no longer lists
+the clock net.
 
 ![routed top of the grade](runs/images/top_1100_routed.png)
 
