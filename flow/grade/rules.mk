@@ -89,10 +89,11 @@ GRADE_ROUTED = $(GRADE_VARS) LANE_PLACED_NETLIST=$(BUILD)/lane_$(GRADE)/6_final.
 GRADE_SIGNOFF_LANE := $(BUILD)/signoff/pte_lane_$(GRADE)
 GRADE_SIGNOFF_TOP := $(BUILD)/signoff/pte_top_$(GRADE)
 # The grade's constraints hold its own hold uncertainty, so the hold count asks for the
-# flat-to-block gap alone.
+# flat-to-block gap alone. The grade's release was closed before the clock pin reading at TT was
+# added, and is not run again, so the reading is left out.
 GRADE_METRICS = $(GRADE_VARS) METRICS_DIR=$(BUILD)/metrics_$(GRADE) METRICS_LANE_DIR=$(BUILD)/lane_$(GRADE) \
   METRICS_TOP_DIR=$(BUILD)/top_$(GRADE)/slew METRICS_LANE_SIGNOFF=$(GRADE_SIGNOFF_LANE) \
-  METRICS_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) REVB_HOLD_EXTRA=0 HOLD_GAP=$(HOLD_GAP_GRADE)
+  METRICS_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) REVB_HOLD_EXTRA=0 HOLD_GAP=$(HOLD_GAP_GRADE) METRICS_CLOCK_PINS=no
 HOLD_GAP_GRADE = $(or $(shell grep -h '^flat [A-Z]* lane_hold_gap_ps' $(BUILD)/flat_$(GRADE)/*/flat.log 2>/dev/null | \
   awk '{print $$4}' | sort -g | tail -n 1),missing)
 .PHONY: scan-lane-$(GRADE) scan-top-$(GRADE) flat-timing-$(GRADE) metrics-lane-$(GRADE) metrics-top-$(GRADE) \

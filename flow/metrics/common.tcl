@@ -26,6 +26,12 @@ if {$level ni {lane top}} {
 source $flow_dir/pte_$level/setup.tcl
 source $flow_dir/lib/design.tcl
 
+# The top's setup names the lane's views at SS and FF only, so the typical view comes from
+# LANE_TYPICAL_LIB. Without it the top has no view at TT and its timing fails.
+if {[llength $block_libs] > 0 && ![dict exists $block_libs TT] && [info exists ::env(LANE_TYPICAL_LIB)]} {
+  dict set block_libs TT [list $::env(LANE_TYPICAL_LIB)]
+}
+
 # one line a figure, and any FAIL fails the script
 set failures 0
 proc metric {name value limit ok} {

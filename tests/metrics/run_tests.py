@@ -28,7 +28,7 @@ def read_metrics(log):
     return found
 
 
-def judge(status, log, passes=(), fails=(), above=None, error=None):
+def judge(status, log, passes=(), fails=(), above=None, error=None, shows=None):
     if error:
         if status == 0:
             return "exit 0 on a bad input"
@@ -51,6 +51,8 @@ def judge(status, log, passes=(), fails=(), above=None, error=None):
     for name, floor in (above or {}).items():
         if name not in found or float(found[name][1]) <= floor:
             return f"{name} is {found.get(name, ('', 'missing'))[1]}, not above {floor}"
+    if shows and not re.search(shows, log, re.M):
+        return f"no line matches '{shows}'"
     if (status != 0) != ("FAIL" in verdicts.values()):
         return f"exit {status} does not match the metric lines"
     return None
@@ -140,6 +142,16 @@ def half_nets(text):
     return "\n*D_NET ".join(parts[:len(parts) // 2]) + "\n"
 
 
+def scale_resistors(text, net, factor):
+    head, found, tail = net[0].partition("*RES\n")
+    if not found:
+        raise ValueError(f"net {net[1]} has no resistors")
+    body, end, rest = tail.partition("*END")
+    slow = "\n".join(" ".join(line.split()[:-1] + [str(float(line.split()[-1]) * factor)]) if line.strip() else line
+                     for line in body.split("\n"))
+    return text[:net.start()] + head + found + slow + end + rest + text[net.end():]
+
+
 # the first clock tree net gets fifty times its resistance, under its own name or its name map's index
 def slow_clock_net(text):
     mapped = re.compile(r"^(\*\d+) clknet\S*$", re.M).search(text)
@@ -147,14 +159,30 @@ def slow_clock_net(text):
     net = re.compile(rf"^\*D_NET ({name}) .*?^\*END", re.M | re.S).search(text)
     if not net:
         raise ValueError("no clock net in the SPEF")
-    block = net[0]
-    head, found, tail = block.partition("*RES\n")
-    if not found:
-        raise ValueError(f"clock net {net[1]} has no resistors")
-    body, end, rest = tail.partition("*END")
-    slow = "\n".join(" ".join(line.split()[:-1] + [str(float(line.split()[-1]) * 50)]) if line.strip() else line
-                     for line in body.split("\n"))
-    return text[:net.start()] + head + found + slow + end + rest + text[net.end():]
+    return scale_resistors(text, net, 50)
+
+
+# The first net on which a clock gate's CLK is the only clock pin, so that no register on the same net
+# can read worse than the gate. The gate's name is unescaped as the timer prints it.
+def lone_clock_gate(text):
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.index("\n*D_NET ")], re.M))
+    for net in re.finditer(r"^\*D_NET (\S+) .*?^\*END", text, re.M | re.S):
+        clocks = re.findall(r"^\*I (\S+):CLK I \*D (\S+)", net[0], re.M)
+        if len(clocks) == 1 and clocks[0][1].startswith("ICG"):
+            return net, re.sub(r"\\(.)", r"\1", names.get(clocks[0][0], clocks[0][0]))
+    raise ValueError("no clock gate alone on a clock net in the SPEF")
+
+
+# the net to that gate gets a hundred times its resistance
+def slow_gate_net(text):
+    net, gate = lone_clock_gate(text)
+    return scale_resistors(text, net, 100)
+
+
+# that gate must be named as the worst pin and as the worst gate
+def gate_named_worst(text):
+    pin = re.escape(lone_clock_gate(text)[1]) + "/CLK"
+    return rf"^clock pins: .* worst [\d.]+ ps at {pin}, worst gate [\d.]+ ps at {pin}$"
 
 
 def main():
@@ -170,11 +198,14 @@ def main():
     placed_top = options.top / "3_place.def"
     netlist = options.signoff / "layout/final.v"
     spef = options.signoff / "parasitics/SS.spef"
+    typical_spef = options.signoff / "parasitics/TT.spef"
     lane = {"METRICS_LEVEL": "lane"}
     top = {"METRICS_LEVEL": "top"}
     lane_timing = dict(lane, METRICS_CORNER="SS", METRICS_NETLIST=str(netlist), METRICS_SPEF=str(spef),
                        METRICS_SDC=str(options.lane_sdc))
     top_timing = dict(top, METRICS_NETLIST=str(placed_top), METRICS_SPEF="placement", METRICS_SDC=str(options.top_sdc))
+    lane_typical = dict(lane, METRICS_NETLIST=str(netlist), METRICS_SPEF=str(typical_spef),
+                        METRICS_SDC=str(options.lane_sdc))
     record = ("revb_hold_endpoints_SS", "revb_data_slew_nets_SS", "revb_clock_slew_nets_SS")
 
     # name, script, settings, source and damage of a copy, expectations
@@ -213,6 +244,11 @@ def main():
          {"error": "REVB_HOLD_EXTRA is five"}),
         ("revb_two_corners", "revb_counts", dict(lane_timing, METRICS_CORNER="SS FF"), None, None,
          {"error": "not SS or FF"}),
+        ("clock_pins_routed", "clock_pins", lane_typical, None, None, {"passes": ["clock_pin_slew_ps_TT"]}),
+        ("clock_gate_slow", "clock_pins", lane_typical, typical_spef, slow_gate_net,
+         {"fails": ["clock_pin_slew_ps_TT"], "shows": gate_named_worst}),
+        ("clock_pins_missing_spef", "clock_pins", dict(lane_typical, METRICS_SPEF=str(work / "absent.spef")), None,
+         None, {"error": "METRICS_SPEF: .* is missing"}),
         ("south_placed", "south_slew", top_timing, None, None, {"passes": ["south_port_slew_ps_A"]}),
         ("south_driver_moved", "south_slew", top_timing, placed_top,
          lambda text: move_port_driver(text, "result_data[0]", 250000),
@@ -233,6 +269,8 @@ def main():
                         texts[source] = source.read_text()
                     target = work / f"{name}{source.suffix}"
                     target.write_text(damage(texts[source]))
+                if callable(expected.get("shows")):
+                    expected = dict(expected, shows=expected["shows"](texts[source]))
                 key = "METRICS_SPEF" if source.suffix == ".spef" else \
                     "METRICS_NETLIST" if script == "south_slew" else "METRICS_DEF"
                 settings[key] = str(target)
