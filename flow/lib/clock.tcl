@@ -526,3 +526,108 @@ proc size_clock_drivers {buffers target rounds parasitics} {
   puts [format "clock drivers: %d resized and %d clock gates buffered for %.0f ps in %d rounds" $resized $buffered \
     $target $round]
 }
+
+# registers in groups of at most count, by halving the longer side of their bounding box
+proc split_by_location {terms count} {
+  if {[llength $terms] <= $count} {
+    return [list $terms]
+  }
+  set points {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend points [list $term $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set groups [expr {int(ceil(double([llength $terms]) / $count))}]
+  set first [expr {int(ceil(double([llength $terms]) * ($groups / 2) / $groups))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $count] \
+    [split_by_location [lrange $sorted $first end] $count]]
+}
+
+# the point of the rows nearest to the mean of some pins
+proc group_centre {terms} {
+  set xs [lmap term $terms {lindex [$term getAvgXY] 1}]
+  set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
+  return [nearest_row_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The tree builder fills a leaf with up to 64 registers, and may hang a small gated branch on the
+# root buffer of its gate alone, where no stronger buffer brings the registers' clock pins back
+# under their limit at TT. A net that clocks more registers than the limit has them split into
+# groups by location, each on a copy of the net's buffer fed from the buffer's own input, so that
+# the branch keeps its depth.
+proc split_register_leaves {clock count} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set term [$inst findITerm [get_property $pin lib_pin_name]]
+    dict lappend leaves [[$term getNet] getName] $term
+  }
+
+  set split 0
+  set added 0
+  dict for {name terms} $leaves {
+    if {[llength $terms] <= $count} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      error "clock net $name of [llength $terms] registers has no buffer driving it"
+    }
+    set input NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input [$term getNet]
+      }
+    }
+    set groups [split_by_location $terms $count]
+    $driver setLocation {*}[group_centre [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+      set output [clock_net "${name}_split_$added"]
+      place_buffer [$driver getMaster] "[$driver getName]_split_$added" $input $output {*}[group_centre $group]
+      foreach term $group {
+        $term disconnect
+        $term connect $output
+      }
+      incr added
+    }
+    incr split
+    puts [format "leaf split: %s, %d registers on %s, into %d leaves" $name [llength $terms] \
+      [[$driver getMaster] getName] [llength $groups]]
+  }
+  puts [format "leaf split: %d nets of %s over %d registers, %d buffers added" $split $clock $count $added]
+}
+
+# The wire repair of the tree picks its buffers from the libraries, and the driver sizing knows
+# only the tree's own list, so a wire buffer is swapped for the list's strongest buffer, as the
+# trunk it stands on.
+proc resize_wire_buffers {buffers} {
+  set strongest [lindex $buffers end]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $buffers || ![is_buffer $inst]} {
+      continue
+    }
+    set pin [get_pins -quiet [escape_pattern [[output_term $inst] getName]]]
+    if {[llength $pin] == 0 || ![sta::is_clock $pin]} {
+      continue
+    }
+    replace_cell [$inst getName] $strongest
+    incr resized
+  }
+  puts "wire buffers: $resized swapped for $strongest"
+}

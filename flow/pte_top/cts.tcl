@@ -23,6 +23,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$clock_wire_length > 0} {
   repair_clock_nets -max_wire_length $clock_wire_length
+  if {$resize_wire_buffers} {
+    resize_wire_buffers $clock_buffers
+  }
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$leaf_register_limit > 0} {
+  foreach clock {clk axi_clk} {
+    split_register_leaves $clock $leaf_register_limit
+  }
   join_regions
   detailed_placement
   estimate_parasitics -placement
@@ -54,6 +65,9 @@ repair_timing -hold -hold_margin $hold_target
 join_regions $region_reach
 detailed_placement
 repair_design -slew_margin $slew_margin
+if {$repair_held_last} {
+  repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
+}
 if {$clock_slew_target > 0} {
   size_clock_drivers $clock_buffers $clock_slew_target 4 -placement
 }

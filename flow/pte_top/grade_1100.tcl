@@ -42,3 +42,10 @@ set clock_wire_length 120
 # register nearest that mean on sign-off's extraction is clocked 18 ps later than the flow's. The
 # routed top keeps 30 ps of setup in hand.
 set setup_margin 30
+
+# release 1.1
+# The grade's release keeps its tree and repairs as built. The split of large leaves, the swap of wire
+# buffers and the last repair of held nets wait for its next release.
+set leaf_register_limit 0
+set resize_wire_buffers 0
+set repair_held_last 0

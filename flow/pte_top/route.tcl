@@ -42,6 +42,21 @@ join_regions
 detailed_placement
 global_route -end_incremental
 
+# The held nets and the clock drivers are repaired once more on the global routes, because
+# legalization leaves the repairs above with estimates from placement, which read scan_en's longer
+# nets short.
+if {$repair_held_last} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
+  if {$clock_slew_target > 0} {
+    size_clock_drivers $clock_buffers $clock_slew_target 4 -global_routing
+  }
+  join_regions
+  detailed_placement
+  global_route -end_incremental
+}
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_tree 5_1_grt

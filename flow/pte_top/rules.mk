@@ -45,7 +45,7 @@ $(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLO
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/3_place.stamp
 	$(call top_stage,3_place,place)
 
-$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/pte_top/cts.tcl FORCE
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/clock.tcl flow/lib/repair.tcl flow/pte_top/cts.tcl FORCE
 	$(content_stamp)
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def $(TOP_DIR)/4_cts_scan_chains.txt &: $(TOP_DIR)/4_cts.stamp
 	$(call top_stage,4_cts,cts)

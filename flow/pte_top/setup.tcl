@@ -87,8 +87,20 @@ set hold_spare 3
 set hold_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}
 set leaf_window 15
 set balance_gates 0
-set clock_slew_target 0
-set clock_wire_length 0
+# Two trunk nets of release 1.0's tree carried 171 and 194 um of M6 and M7 between BUFx12s and read
+# 102.5 ps at SS on sign-off's extraction. Every net of the tree longer than 120 um gets a buffer
+# before the leaves are balanced.
+set clock_wire_length 120
+# The wire buffers of the first layout of release 1.2 were BUFx4f and BUFx6f, which the driver
+# sizing below does not know, and one of them read 105 ps at global route.
+set resize_wire_buffers 1
+# Clock buffers over the target at SS are swapped for the next stronger one at the end of the clock
+# tree and global route stages. Sign-off reads clock nets up to 1.27 times the flow's estimate that
+# a net was sized at, so 70 ps keeps them under 95 ps (see the clocking chapter, Sizing targets).
+set clock_slew_target 70
+# A leaf of 32 registers on a BUFx8 reads at most 48 ps at TT, and the grade's leaf of 64 on one
+# BUFx12, which no stronger buffer can relieve, 60 ps. Larger leaves are split.
+set leaf_register_limit 32
 set hold_target [expr {$hold_margin + $hold_gap + $hold_extraction + $hold_spare}]
 # Setup is kept 10 ps in hand on extracted routes, for the hold cells and resizing of revision B's ECO.
 set setup_margin 10
@@ -99,6 +111,11 @@ set setup_margin 10
 set data_transition 160
 set repair_transition 120
 set slew_margin 25
+# Timing repair resizes the cells of nets that the constraints hold constant without looking at
+# their transition. At global route it left scan_en's buffer chain on one HB1xp67 that sign-off
+# read at 184 ps, so the held nets are repaired again after the last timing repair of a stage, and
+# at global route on the routes themselves.
+set repair_held_last 1
 
 # speed grade
 # a grade's own settings follow from a file beside this one
