@@ -132,6 +132,69 @@ each set in the top's grade settings:
 
 The lane's tree is built as in release 1.0.
 
+Release 1.2 tree of the 1.0 GHz top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.0's lane, floorplan and placement and builds the
+top's ``clk`` and ``axi_clk`` trees again with five more steps, each set in
+the top's settings (``flow/pte_top/setup.tcl``) and left out for the grade:
+
+* Every net of the tree longer than 120 um gets a buffer right after the
+  builder, and those wire buffers, which the repair takes from the
+  libraries (``BUFx4f``, ``BUFx6f``), become ``BUFx12`` like the trunk they
+  stand on. Release 1.0's two trunk nets of 171 and 194 um of M6 and M7
+  read 102.5 ps at SS on sign-off's extraction.
+* A net that clocks more than 32 registers is split by location onto
+  copies of its buffer, each fed from the buffer's own input, so the branch
+  keeps its depth. The builder fills a leaf with up to 64 registers, and the
+  grade's leaf of 64 point data registers on one ``BUFx12`` reads 59.989 ps
+  at TT, which no stronger buffer can relieve. Leaves of 32 on a ``BUFx8``
+  read at most 47.9 ps at TT on release 1.0's top.
+* Each clock driver over 70 ps at SS is swapped for the next stronger
+  buffer of the tree's list, and a clock gate over it gets a buffer beside
+  its output, at the end of the tree stage and again on the global routes.
+* The held nets (``scan_en``, ``test_mode``) are repaired once more after
+  the last timing repair of each stage and on the global routes. Timing
+  repair resizes cells on nets that the constraints hold constant without
+  seeing their transition, and on the first layout of this tree it left
+  ``scan_en``'s chain on one ``HB1xp67`` that sign-off read at 184 ps.
+
+Sizing targets
+~~~~~~~~~~~~~~
+
+The margins of release 1.2 are 95 ps on every clock net at SS and FF on
+sign-off's extraction, 5 ps under the 100 ps limit, and 57 ps at every
+register and clock gate clock pin at TT, 3 ps under sign-off's 60 ps.
+
+The flow's extraction and sign-off's read the same rules file, but with two
+different extractors, and sign-off gives the cut layers the kit's
+resistances. On the clock nets of release 1.0's and 1.1's tops, sign-off
+reads the wires' resistance within 0.2% of the flow on every layer, the
+vias 3 to 5% higher, and the capacitance per micron 26 to 28% lower on M2,
+8 to 15% lower on M3 to M5, 3 to 4% higher on M6 and within 1% on M7. The
+flow's extraction with the kit's cut resistances and sign-off's process
+corner gave the same capacitance as before, so no setting of the flow
+correlates the two, and the sizing target carries the difference instead.
+
+The transition that sign-off reads on a clock net, over the flow's reading
+on its own extraction, has a median of 0.99 on both tops and reaches 1.12
+on the long M6 and M7 nets of the trunk (release 1.0, 627 nets; release
+1.1, 495 nets, up to 1.09). The drivers are sized on the global routes,
+whose estimate reads the nets of 60 ps and more up to 1.04 times lower than
+sign-off. The worst case seen is release 1.1's first run, whose net sized
+for 85 ps read 107.9 ps at sign-off, 1.27 times the target. For 95 ps that
+gives 74.8 ps, and the target is 70 ps, the grade's. Leaf nets lie on M2 to
+M5, where sign-off reads less capacitance than the flow, and at TT a leaf
+reads about 0.71 of its SS transition (release 1.0's worst leaf, 79.6 ps at
+SS and 56.8 ps at TT), so a leaf sized for 70 ps keeps its register and gate
+pins near 50 ps at TT. The figures are in the record of release 1.2 in the
+runs folder.
+
+The trunk buffers and the larger drivers lengthen the tree by about 30 ps
+at SS. The paths between ``clk`` and ``axi_clk`` see it on both sides
+(0.1 ps of setup a picosecond through the derates), about 3 ps, which the
+crossing budget of :doc:`budgets` covers.
+
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``axi_rst_n`` for ``axi_clk``. Each is sampled by a two-flop synchronizer in
 its own domain (``pte_reset_sync``) and then drives synchronous resets

@@ -168,6 +168,21 @@ same names as A's and replace them one for one. ``make handoff`` fails while
 revision B's layouts are missing, and ``HANDOFF_REVISIONS=A`` limits it to
 revision A.
 
+Release 1.2
+-----------
+
+Release 1.2 replaces release 1.0 for the 1.0 GHz block. Its ports, pins,
+outline, lanes, memories, supply grid and bump sites are release 1.0's, and
+the lane's files are release 1.0's, byte for byte in both revisions. Only
+the top's clock trees were built again. At SS the top's registers are
+clocked about 653 ps after the ``clk`` pin and 654 ps after the ``axi_clk``
+pin, against 615 and 623 ps in release 1.0, and the skew among them is
+84 ps (64 ps). The top's timing views at SS, TT and FF state the new
+insertion delays, and the chip's ``clk`` and ``axi_clk`` trees must be
+balanced against release 1.2's views, not release 1.0's. The port budgets
+count from the mean arrival at the registers, so the external delays of
+:doc:`budgets` are unchanged.
+
 1.1 GHz grade
 -------------
 

@@ -430,6 +430,54 @@ files named in the last column.
      - 25,764
      - 3,628
      - :doc:`release_1100`
+   * - 35
+     - 43b3de3
+     - lane
+     - release 1.2, revision A
+     - +24.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`release_1200`
+   * - 36
+     - 43b3de3
+     - top
+     - release 1.2, revision A
+     - +26.2
+     - 0
+     - +19.4
+     - 0
+     - 0
+     - 24,714
+     - 3,402
+     - :doc:`release_1200`
+   * - 37
+     - 43b3de3
+     - lane
+     - release 1.2, revision B
+     - +24.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`release_1200`
+   * - 38
+     - 43b3de3
+     - top
+     - release 1.2, revision B
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24,722
+     - 
+     - :doc:`release_1200`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area

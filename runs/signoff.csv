@@ -44,21 +44,21 @@ pte_lane_b,timed_endpoints,21636
 pte_lane_b,wire_length_um,229140
 pte_top,bench_iteration_cycles,5209
 pte_top,bench_point_interval,10
-pte_top,cell_area_um2,3373.61
+pte_top,cell_area_um2,3402.02
 pte_top,core_area_um2,192767
 pte_top,die_area_um2,193094
 pte_top,excepted_endpoints,292
 pte_top,exceptions,12
-pte_top,hold_slack_ns,0.01491
+pte_top,hold_slack_ns,0.019352
 pte_top,iteration_overhead_cycles,89
 pte_top,max_delays_ns,1
 pte_top,multicycles,7
 pte_top,period_ns,1
-pte_top,power_mw,322.822
-pte_top,setup_slack_ns,0.020307
+pte_top,power_mw,322.917
+pte_top,setup_slack_ns,0.026162
 pte_top,synth_cells,10565
 pte_top,timed_endpoints,23022
-pte_top,wire_length_um,517512
+pte_top,wire_length_um,515444
 pte_top_1100,bench_iteration_cycles,5209
 pte_top_1100,bench_point_interval,10
 pte_top_1100,cell_area_um2,3627.58

@@ -15,6 +15,61 @@ the lane (`pte_lane`, hardened once and placed eight times) and the top
 
 ![placed top level](runs/images/top_placed.png)
 
+## Release 1.2: the 1.0 GHz block with the top's clock tree corrected
+
+Release 1.2 replaces release 1.0 for the 1.0 GHz block in revisions A and B.
+It keeps release 1.0's RTL, testbench, locked limits and lane, and at the top
+the outline, pins and pin order, lane placements, macros, power grid, bump
+feed points and the placement before the clock tree. The top's `clk` and
+`axi_clk` trees are built again: long trunk nets are buffered every 120 um,
+clock drivers are sized for 70 ps at SS, a second time on the global routes,
+leaves of more than 32 registers are split, and the scan enable nets are
+repaired after the last timing repair (see the clocking chapter, Release 1.2
+tree of the 1.0 GHz top). Revision B is made again by its ECO on the new
+revision A.
+
+Release 1.2 is commit 43b3de3. One `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12` from a clean clone at that commit, with an empty `build/`
+and an empty `HOME` (runs 35 to 38, recorded in `runs/release_1200.rst`),
+built both revisions to GDS and gave `SIGNOFF PASS pte_lane`, `SIGNOFF PASS
+pte_top` and `SIGNOFF PASS pte_lane_b`. Sign-off of `pte_top_b` was killed
+by the machine after 29 minutes, with every check it had finished passing,
+while the other top's sign-off ran beside it, so that run ended with `17
+passed, 2 failed` (`signoff-top-b` and the ECO report that reads it). The
+two steps were run again alone in the same clone; their outcome is in the
+record. **Release 1.2 is not yet signed off at `pte_top_b`.** Both lane DEFs
+equal release 1.0's, and the top's floorplan and placed DEFs equal release
+1.0's, by SHA-256.
+
+![routed top of release 1.2](runs/images/top_1200_routed.png)
+
+| Target | Required | Release 1.0 (A, B) | Release 1.2 revision A | Release 1.2 revision B | Run |
+|---|---|---|---|---|---|
+| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +20.3 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +24.8 ps; flat +24.44 ps | 35-38 |
+| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +14.9 ps; B: +11.9, +9.9 ps at FF | lane +16.9 ps, top +19.4 ps at FF; flat +16.92 ps | lane +11.9 ps at FF; flat +11.92 ps | 35-38 |
+| worst clock net at SS and FF | 100 ps (margin 95 ps) | 102.5 ps at SS (a miss) | 76.3 ps SS, 63.2 ps FF | 76.3 ps SS, 63.2 ps FF | 36, 38 |
+| clock pins at TT | 60 ps (margin 57 ps), registers and clock gates | registers 56.9 ps | registers 44.5 ps, gates 42.8 ps | registers 44.5 ps, gates 42.8 ps | 36, 38 |
+| top clock insertion at SS | | `clk` 615 ps, `axi_clk` 623 ps mean, skew 64 ps | `clk` 653 ps, `axi_clk` 654 ps, skew 84 ps, port skew 22.6 ps | A's tree | 36 |
+| paths between clk and axi_clk | met | top +20.3 ps | flat +119.65 ps clk to axi_clk, +62.27 ps axi_clk to clk at SS | same | 36, 38 |
+| ECO size | at most 3% | lane 0.012%, top 0.070% | | lane 3 of 33,267 (0.009%), top 9 of 24,722 (0.036%); hold class changed nothing | 37, 38 |
+| SLVT share, hold buffers (top) | 28%, 8% | 0.07%, 3.90% | 0.12%, 4.41% | 0.12%, 4.41% | 36, 38 |
+| static IR drop, top | 2.0% | 1.35% | 1.35% | | 36 |
+| DRC | no marker | 0 | 0 on sign-off's draw | top B not yet run; four further draws not run | 35-38 |
+
+### Open in release 1.2
+
+- `pte_top_b`'s sign-off run was killed in the release run (see above).
+- The four further DRC draws of revision B's top were not run: each takes
+  about ten thread-hours. The lane's layouts equal release 1.0's, so its
+  four draws of release 1.0 carry over (93 of 196 windows with sign-off's
+  own draw).
+- The leaf split found no leaf of more than 32 registers on this top, so it
+  changed nothing here; it was tried on the 1.1 GHz grade's tree only.
+- Release 1.0 stays buildable from its commit, 3a5eb6a, with its two clock
+  nets at 102.5 and 102.4 ps (see Release 1.0, Open). Release 1.1 is
+  unchanged: its three DEFs, rebuilt at commit 43b3de3, equal its release
+  run's.
+
 ## Release 1.0
 
 Release 1.0 is commit 3a5eb6a. One `make signoff SIGNOFF_FLAGS=--record
@@ -72,10 +127,11 @@ integration how to use them.
   sign-off's extraction, over the 100 ps clock transition limit. Sign-off's
   electrical check holds the pins of a propagated tree to the data limit
   and passes them, and the layout metrics, which now judge the worst clock
-  net, fail on them. Release 1.0's layouts stay as they are, and the miss is
-  listed in `signoff/pending` (see `runs/clock_net_check.rst`). `make
-  signoff` of release 1.0 therefore ends with `metrics-top` and
-  `metrics-top-b` failed.
+  net, fail on them. Release 1.0's layouts stay as they are (see
+  `runs/clock_net_check.rst`), and `make signoff` at its commit ends with
+  `metrics-top` and `metrics-top-b` failed. Release 1.2 corrects the tree,
+  so `signoff/pending` no longer lists the miss; it stays open for release
+  1.0 here.
 
 ## Release 1.1: the 1.1 GHz grade
 
@@ -171,7 +227,10 @@ SHA-256), found no marker either, and with sign-off's own draw checked
   clock gate, all driven by a single BUFx12; an OpenSTA probe on the same
   netlist and extraction reads 60.06 ps there, 0.06 ps over, and a clock
   gate's own clock pin, which sign-off does not count, at 63.4 ps
-  (`runs/release_1100.rst`).
+  (`runs/release_1100.rst`). The leaf split of release 1.2's clock tree stage
+  (`split_register_leaves`, leaves of more than 32 registers) is the cure at
+  the grade's next release; on the grade's saved tree it splits this leaf
+  and 47 others (see `runs/release_1200.rst`).
 - Sign-off's DRC, with its own and four further draws, checked 48% of the
   lane's windows and 56% of the top's; the rest were not checked.
 - Mutant survivors and the estimates that rest on the SRAMs' typical-only
@@ -247,6 +306,13 @@ keeps every target of A and tightens two, marked B.
 The flow needs the tools listed in `tools/README.rst` (synthesis, layout,
 simulation and equivalence) and the machine's `signoff` command, which is the
 project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
+
+Sign-off's electrical check holds the pins of a propagated clock tree to the
+data transition limit, not to the constraints' 100 ps clock limit, and its
+clock check reads register clock pins only. The layout metrics stand in for
+both (`clock_net_slew_ps_SS`, `_FF` and `clock_pin_slew_ps_TT`, see
+`flow/metrics/README.rst`), and the item is listed in `signoff/pending` as
+`clock_net_slew_ps`.
 
 ## Use
 
