@@ -101,6 +101,15 @@ changed nothing::
     eco changes: 0 added, 9 resized, 1 moved, 0 removed, of 24722 instances
     revb: 0 hold endpoints left, 9 of 24722 instances changed (0.036%)
 
+Hand-off
+--------
+
+``make handoff`` ran in the release clone on the run's databases, after the
+run, in 54 s. It wrote 36 files, 647 MB, for both revisions and levels into
+``build/handoff/``, and ``sha256sum -c`` passed on its
+``MANIFEST.sha256``. Revision B's top was written from its layout, not from
+a signed-off run (see The run).
+
 Layouts
 -------
 
@@ -139,7 +148,6 @@ Not checked
   95 s a window a thread, each draw of 391 windows takes about ten
   thread-hours, which the session left no room for. The lane's draws of
   release 1.0 carry over, because its DEFs are equal.
-- The hand-off views of release 1.2 were not written.
 - The leaf split changed nothing on release 1.2's top and was tried only in
   memory on the grade's tree.
 - On the global route estimate two clock nets behind ``BUFx12`` read 87.9

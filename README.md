@@ -56,6 +56,9 @@ equal release 1.0's, and the top's floorplan and placed DEFs equal release
 | static IR drop, top | 2.0% | 1.35% | 1.35% | | 36 |
 | DRC | no marker | 0 | 0 on sign-off's draw | top B not yet run; four further draws not run | 35-38 |
 
+`make handoff` was run on the release's databases: 36 files, 647 MB, and
+the manifest checks (see the record).
+
 ### Open in release 1.2
 
 - `pte_top_b`'s sign-off run was killed in the release run (see above).
