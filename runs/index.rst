@@ -470,13 +470,13 @@ files named in the last column.
      - 43b3de3
      - top
      - release 1.2, revision B
-     - 
-     - 
-     - 
-     - 
-     - 
+     - +26.2
+     - 0
+     - +14.4
+     - 0
+     - 0
      - 24,722
-     - 
+     - 3,402
      - :doc:`release_1200`
 
 Cells are placed standard cells without taps (synthesized cells for the

@@ -50,8 +50,20 @@ electrical, slack, corners, placement, power, mutants, grid, exceptions,
 constrained, clocks, sdc and macros). The ECO report of the top reads its
 report and failed with it. Both steps were started again alone in the same
 clone, ``make signoff-top-b SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` and
-then ``make eco-report-top``. When this record was written that run had
-not ended, so revision B's top is not signed off here.
+then ``make eco-report-top``. Both passed, in 62 minutes (renewing the
+``pte_top_b`` rows of ``runs/signoff.csv``)::
+
+    SIGNOFF PASS pte_top_b: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=0.026162 hold_slack_ns=0.014352 ... eco_changed_pct=0.040463
+    PASS  frozen       6 of 6 items passed, 412 s
+    PASS  drc          3 of 3 items passed, 3699 s
+    changed share, %           n/a                           0.036      at most 3   pass
+    data transition, ps        125.20     at most 160 pass   114.00     at most 120 pass
+    eco report top pass
+
+With them, all four configurations have ``SIGNOFF PASS`` and all 19 own
+checks have passed on the release's layouts, 17 in the one run and two in
+the run after it.
 
 Figures of the run::
 
@@ -107,8 +119,8 @@ Hand-off
 ``make handoff`` ran in the release clone on the run's databases, after the
 run, in 54 s. It wrote 36 files, 647 MB, for both revisions and levels into
 ``build/handoff/``, and ``sha256sum -c`` passed on its
-``MANIFEST.sha256``. Revision B's top was written from its layout, not from
-a signed-off run (see The run).
+``MANIFEST.sha256``. Revision B's top was written before its sign-off ended, from the layout
+that then passed.
 
 Layouts
 -------

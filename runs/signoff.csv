@@ -79,19 +79,19 @@ pte_top_1100,timed_endpoints,23022
 pte_top_1100,wire_length_um,502467
 pte_top_b,bench_iteration_cycles,5209
 pte_top_b,bench_point_interval,10
-pte_top_b,cell_area_um2,3374.06
+pte_top_b,cell_area_um2,3402.43
 pte_top_b,core_area_um2,192767
 pte_top_b,die_area_um2,193094
-pte_top_b,eco_changed_pct,0.0697751
+pte_top_b,eco_changed_pct,0.0404629
 pte_top_b,excepted_endpoints,292
 pte_top_b,exceptions,12
-pte_top_b,hold_slack_ns,0.009914
+pte_top_b,hold_slack_ns,0.014352
 pte_top_b,iteration_overhead_cycles,89
 pte_top_b,max_delays_ns,1
 pte_top_b,multicycles,7
 pte_top_b,period_ns,1
-pte_top_b,power_mw,322.823
-pte_top_b,setup_slack_ns,0.020318
+pte_top_b,power_mw,322.917
+pte_top_b,setup_slack_ns,0.026162
 pte_top_b,synth_cells,10565
 pte_top_b,timed_endpoints,23022
-pte_top_b,wire_length_um,517390
+pte_top_b,wire_length_um,515444

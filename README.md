@@ -36,8 +36,9 @@ pte_top` and `SIGNOFF PASS pte_lane_b`. Sign-off of `pte_top_b` was killed
 by the machine after 29 minutes, with every check it had finished passing,
 while the other top's sign-off ran beside it, so that run ended with `17
 passed, 2 failed` (`signoff-top-b` and the ECO report that reads it). The
-two steps were run again alone in the same clone; their outcome is in the
-record. **Release 1.2 is not yet signed off at `pte_top_b`.** Both lane DEFs
+two steps were run again alone in the same clone and passed (`SIGNOFF PASS
+pte_top_b: 29 passed`, ECO report pass). **Release 1.2 is signed off at all
+four levels, and all 19 own checks passed on its layouts.** Both lane DEFs
 equal release 1.0's, and the top's floorplan and placed DEFs equal release
 1.0's, by SHA-256.
 
@@ -45,8 +46,8 @@ equal release 1.0's, and the top's floorplan and placed DEFs equal release
 
 | Target | Required | Release 1.0 (A, B) | Release 1.2 revision A | Release 1.2 revision B | Run |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +20.3 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +24.8 ps; flat +24.44 ps | 35-38 |
-| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +14.9 ps; B: +11.9, +9.9 ps at FF | lane +16.9 ps, top +19.4 ps at FF; flat +16.92 ps | lane +11.9 ps at FF; flat +11.92 ps | 35-38 |
+| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +20.3 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | 35-38 |
+| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +14.9 ps; B: +11.9, +9.9 ps at FF | lane +16.9 ps, top +19.4 ps at FF; flat +16.92 ps | lane +11.9 ps, top +14.4 ps at FF; flat +11.92 ps | 35-38 |
 | worst clock net at SS and FF | 100 ps (margin 95 ps) | 102.5 ps at SS (a miss) | 76.3 ps SS, 63.2 ps FF | 76.3 ps SS, 63.2 ps FF | 36, 38 |
 | clock pins at TT | 60 ps (margin 57 ps), registers and clock gates | registers 56.9 ps | registers 44.5 ps, gates 42.8 ps | registers 44.5 ps, gates 42.8 ps | 36, 38 |
 | top clock insertion at SS | | `clk` 615 ps, `axi_clk` 623 ps mean, skew 64 ps | `clk` 653 ps, `axi_clk` 654 ps, skew 84 ps, port skew 22.6 ps | A's tree | 36 |
@@ -54,14 +55,15 @@ equal release 1.0's, and the top's floorplan and placed DEFs equal release
 | ECO size | at most 3% | lane 0.012%, top 0.070% | | lane 3 of 33,267 (0.009%), top 9 of 24,722 (0.036%); hold class changed nothing | 37, 38 |
 | SLVT share, hold buffers (top) | 28%, 8% | 0.07%, 3.90% | 0.12%, 4.41% | 0.12%, 4.41% | 36, 38 |
 | static IR drop, top | 2.0% | 1.35% | 1.35% | | 36 |
-| DRC | no marker | 0 | 0 on sign-off's draw | top B not yet run; four further draws not run | 35-38 |
+| DRC | no marker | 0 | 0 on sign-off's draw | 0 on sign-off's draw; four further draws not run | 35-38 |
 
 `make handoff` was run on the release's databases: 36 files, 647 MB, and
 the manifest checks (see the record).
 
 ### Open in release 1.2
 
-- `pte_top_b`'s sign-off run was killed in the release run (see above).
+- `pte_top_b`'s sign-off was killed in the one release run and passed when
+  run again alone in the same clone (see above).
 - The four further DRC draws of revision B's top were not run: each takes
   about ten thread-hours. The lane's layouts equal release 1.0's, so its
   four draws of release 1.0 carry over (93 of 196 windows with sign-off's
