@@ -151,3 +151,31 @@ Not checked
 No circuit simulation of the two nets was run, so the margin rests on the
 timers' reduced-order model of the wire. Revision B's top was not extracted
 or measured again here.
+
+Again with sign-off 1.6d
+------------------------
+
+The 'tool:' row of ``signoff/pending`` (key ``clock_net_slew_ps``) was tried
+again on 2026-12-22 with sign-off version 1.6d. Release 1.0 was rebuilt in a
+clean clone at commit 3a5eb6a (``make -j 2 final-lane views-lane
+final-top``, empty ``build/`` and ``HOME``); its routed top DEF equals
+release 1.0's (``f6740bb3...``, see the record of release 1.1, Layouts) and
+its lane DEF release 1.2's (``51eaa1c9...``). Then, in that clone::
+
+    signoff run signoff/pte_top.toml --only slack,electrical --out build/signoff/pte_top.retry -j 2
+    make metrics-top HOLD_GAP=9          # with build/signoff/pte_top linked to that run's folder
+
+Sign-off's electrical check passes again, and its report holds every pin to
+the data limit::
+
+    PASS  electrical   13 of 13 items passed, 266 s
+    slew/func/SS: 0 pins over; worst rebuffer5/A 0.1341 ns (at most 0.16)
+    figures: period_ns=1 setup_slack_ns=0.020307 hold_slack_ns=0.01491
+
+while the layout metrics, on that run's own netlist and SS extraction, read
+the same clock net as before::
+
+    transition: 25380 nets, 627 of them clock nets, worst 112.2 ps on data and 102.5 ps on clock nets
+
+So sign-off 1.6d still passes a propagated tree's pins over the constraints'
+100 ps clock-path limit, and the row stays open with its 'tool:' reason.

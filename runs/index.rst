@@ -478,6 +478,54 @@ files named in the last column.
      - 24,722
      - 3,402
      - :doc:`release_1200`
+   * - 39
+     - 0f5ea10
+     - lane
+     - release 1.2, revision A, one run
+     - +24.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`release_1200`
+   * - 40
+     - 0f5ea10
+     - top
+     - release 1.2, revision A, one run
+     - +26.2
+     - 0
+     - +19.4
+     - 0
+     - 0
+     - 24,714
+     - 3,402
+     - :doc:`release_1200`
+   * - 41
+     - 0f5ea10
+     - lane
+     - release 1.2, revision B, one run
+     - +24.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 33,261
+     - 4,718
+     - :doc:`release_1200`
+   * - 42
+     - 0f5ea10
+     - top
+     - release 1.2, revision B, one run
+     - +26.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 24,722
+     - 3,402
+     - :doc:`release_1200`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area

@@ -11,16 +11,90 @@ macros, power grid, bump feed points and the placement before the tree. The
 top's trees are built again from the tree stage on, with the steps of the
 clocking chapter (Release 1.2 tree of the 1.0 GHz top).
 
-Runs 35 to 38 are the release run: one ``make signoff SIGNOFF_FLAGS=--record
+Runs 39 to 42 are the release run: one ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10 SIGNOFF_PARALLEL=1`` at commit 0f5ea10, from a clean clone
+with an empty ``build/`` and an empty ``HOME`` (``env -i PATH=... HOME=...``),
+on the machine's 15 cores, with sign-off 1.6d, started at 19:55 UTC on
+2026-12-22. Commit 0f5ea10 holds the flow, constraints, RTL and testbench
+of commit 43b3de3; the commits between them change only records, the README,
+``runs/signoff.csv`` and the pending list. It built both levels of revision
+A from the RTL to GDS and revision B by its ECO in 355 s, then signed off the
+four configurations and ran the own checks one at a time, and ended
+``19 passed, 0 failed`` after 107 minutes::
+
+    SIGNOFF PASS pte_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pte_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pte_lane_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pte_top_b: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    19 passed, 0 failed
+
+``SIGNOFF_PARALLEL=1`` runs one step at a time. Two tops' sign-offs side by
+side ran out of memory twice: in runs 35 to 38 (below) and in an attempt an
+hour before this run (see Attempt of 2026-12-22). Every figure that
+``--record`` wrote to ``runs/signoff.csv`` equals that of runs 35 to 38, and
+every DEF equals theirs by SHA-256 (see Layouts); ``runs/signoff.csv``
+after the run is byte for byte the committed one, so the figures below serve
+both runs.
+
+Release run
+-----------
+
+========================= ============ ===============================================
+Step                      Duration     Verdict
+========================= ============ ===============================================
+layout                    355 s        both revisions to GDS
+signoff-lane              570 s        ``SIGNOFF PASS pte_lane: 27 passed``
+signoff-top               2,302 s      ``SIGNOFF PASS pte_top: 28 passed``
+bumps-top                 2 s          pass
+scan-lane, scan-top,      2, 4, 4 s    pass
+scan-top-b
+fourstate                 2 s          pass
+flat-timing, -b           26, 26 s     pass at SS and FF
+metrics-lane, -b          8, 6 s       ``0 checks failed``
+metrics-top, -b           10, 10 s     ``0 checks failed``
+signoff-lane-b            658 s        ``SIGNOFF PASS pte_lane_b: 28 passed``
+signoff-top-b             2,392 s      ``SIGNOFF PASS pte_top_b: 29 passed``
+frozen-lane, frozen-top   2, 6 s       pass
+eco-report-lane           2 s          pass, 0.009% changed
+eco-report-top            2 s          pass, 0.036% changed (sign-off 0.040%)
+========================= ============ ===============================================
+
+Lines of the run's logs::
+
+    metric clock_net_slew_ps_SS top 76.3 100.0 pass
+    metric clock_net_slew_ps_FF top 63.2 100.0 pass
+    metric clock_pin_slew_ps_TT top 44.5 60.0 pass
+    flat SS setup_wns_ps 24.44
+    flat FF hold_wns_ps 16.92
+    changed share, %           n/a                           0.036      at most 3   pass
+    data transition, ps        125.20     at most 160 pass   114.00     at most 120 pass
+    figures: ... setup_slack_ns=0.026162 hold_slack_ns=0.014352 ... eco_changed_pct=0.040463
+
+Attempt of 2026-12-22
+~~~~~~~~~~~~~~~~~~~~~
+
+At 19:00 UTC the same ``make signoff`` ran at commit 0f5ea10 in another
+clean clone, with ``SIGNOFF_JOBS=6 SIGNOFF_PARALLEL=2``, beside one DRC draw
+(seed 101, four threads) and a two-thread sign-off of release 1.0's top (the
+record Clock net transitions of release 1.0, Again with sign-off 1.6d). Its
+layouts equal the release run's by SHA-256. Both lanes passed; at 19:43 the
+kernel's out-of-memory killer stopped the sign-off of ``pte_top_b``, 756 s
+in, after its sdc check (``Out of memory: Killed process ... (python3)
+... anon-rss:17061844kB``), while the other top's sign-off ran beside it;
+used memory had reached 43.8 GB of 47. The run was stopped, and the release
+run above was started in a new clone with one step at a time. The
+attempt's build served the four DRC draws below.
+
+First release run (runs 35 to 38)
+---------------------------------
+
+Runs 35 to 38: one ``make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=12`` at commit 43b3de3, from a clean clone with an empty
-``build/`` and an empty ``HOME`` (``env -i PATH=... HOME=...``), on the
-machine's 15 cores, started at 14:18 UTC. It built both levels of revision A
+``build/`` and an empty ``HOME``, on the machine's 15 cores, started at
+14:18 UTC on 2026-12-22. It built both levels of revision A
 from the RTL to GDS in 813 s, revision B by its ECO, signed off the four
 configurations and ran the own checks, three side by side, with the
 Makefile's thread counts.
-
-The run
--------
 
 ========================= ============ ===============================================
 Step                      Duration     Verdict
@@ -116,11 +190,16 @@ changed nothing::
 Hand-off
 --------
 
-``make handoff`` ran in the release clone on the run's databases, after the
-run, in 54 s. It wrote 36 files, 647 MB, for both revisions and levels into
-``build/handoff/``, and ``sha256sum -c`` passed on its
-``MANIFEST.sha256``. Revision B's top was written before its sign-off ended, from the layout
-that then passed.
+``make handoff`` ran in the release run's clone on its databases, after the
+run (runs 39 to 42). It wrote 36 files, 647 MB, for both revisions and
+levels into ``build/handoff/``, and ``sha256sum -c MANIFEST.sha256`` passed
+on all 36. After runs 35 to 38 it had been written once already, in their
+clone, with the same file count and size.
+
+The lane's timing views are written one corner a session, so that the fast
+view keeps the fast corner's delays. In the hand-off of run 39 the rising
+clock-to-output of the lane's ``done`` port spans 317 to 666 ps in the slow
+view, 218 to 443 ps in the typical and 161 to 316 ps in the fast.
 
 Layouts
 -------
@@ -137,7 +216,8 @@ top, revision A                 ``093d17ef7593b87cc2ecfae9712b6f04f9ed22054cd34f
 top, revision B                 ``b933a5e35ba3448a90d496810bfdc9bed5ee2b99787a0ddcc5a0696338cb9b0e``
 =============================== ====================================================================
 
-Both lane DEFs equal release 1.0's (see the record of release 1.1,
+Runs 35 to 38, the attempt of 2026-12-22 and runs 39 to 42 gave these
+seven DEFs, each from its own clean clone. Both lane DEFs equal release 1.0's (see the record of release 1.1,
 Layouts), and the top's floorplan, power grid and placed DEFs equal those of
 release 1.0's rebuild, whose routed top equals release 1.0's. The routed
 top of revision A equals that of development layout 4. Its DIEAREA and its
@@ -153,13 +233,46 @@ held-net repairs. The grade's frozen check starts from ``build/top``, which
 is now release 1.2's routed top, whose outline and pins equal release
 1.0's as above.
 
+DRC draws
+---------
+
+Sign-off's DRC checks a fifth of each die's windows, drawn by a seed. Four
+further draws of revision B's top, seeds 101 to 104 as for release 1.0, ran
+as the rule ``drc-seed-top-N`` of ``flow/release/rules.mk`` does, called
+directly (its prerequisite, revision B's constraints, was already built)::
+
+    signoff run signoff/pte_top_b.toml --only drc --seed N --out build/signoff/drc_seeds/pte_top_b.seedN -j 4
+
+in the build of the attempt of 2026-12-22 (commit 0f5ea10, a clean clone),
+whose top DEFs equal the release run's. They took 4,112, 4,217, 4,328 and
+4,070 s with four threads each, about 43 s a window a thread, two at a time,
+beside that attempt and then beside the release run. The windows were
+summed with ``flow/release/drc_windows.py`` over the release run's own draw
+(run 42) and the four::
+
+    drc windows of pte_top_b
+    run                                              drc    markers    stock  windows
+    build/signoff/pte_top_b                          pass         0   625091  391 of 1952
+    rel12c/build/signoff/drc_seeds/pte_top_b.seed101 pass         0   623953  391 of 1952
+    rel12c/build/signoff/drc_seeds/pte_top_b.seed102 pass         0   625231  391 of 1952
+    rel12c/build/signoff/drc_seeds/pte_top_b.seed103 pass         0   620619  391 of 1952
+    rel12c/build/signoff/drc_seeds/pte_top_b.seed104 pass         0   620683  391 of 1952
+    windows checked in all: 1090 of 1952 (55.8%), by 5 runs; markers in all: 0
+    drc windows pte_top_b pass
+
+The stock markers are those of the 14 or 15 rules that stock blocks break
+too, which sign-off does not judge. Both lane DEFs equal release 1.0's, so
+the lane's draws of release 1.0 (93 of 196 windows with sign-off's own draw,
+no marker) carry over; they were not run again.
+
 Not checked
 -----------
 
-- The four further DRC draws of revision B's top were not run. At about
-  95 s a window a thread, each draw of 391 windows takes about ten
-  thread-hours, which the session left no room for. The lane's draws of
-  release 1.0 carry over, because its DEFs are equal.
+- DRC is sampled: 862 of the top's 1952 windows and 103 of the lane's 196
+  were checked by no draw.
+- The first release run (runs 35 to 38) and the attempt of 2026-12-22 each
+  lost ``pte_top_b``'s sign-off to the machine's memory; only the release
+  run, with one step at a time, passed whole.
 - The leaf split changed nothing on release 1.2's top and was tried only in
   memory on the grade's tree.
 - On the global route estimate two clock nets behind ``BUFx12`` read 87.9

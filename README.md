@@ -29,45 +29,57 @@ tree of the 1.0 GHz top). Revision B is made again by its ECO on the new
 revision A.
 
 Release 1.2 is commit 43b3de3. One `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=12` from a clean clone at that commit, with an empty `build/`
-and an empty `HOME` (runs 35 to 38, recorded in `runs/release_1200.rst`),
-built both revisions to GDS and gave `SIGNOFF PASS pte_lane`, `SIGNOFF PASS
-pte_top` and `SIGNOFF PASS pte_lane_b`. Sign-off of `pte_top_b` was killed
-by the machine after 29 minutes, with every check it had finished passing,
-while the other top's sign-off ran beside it, so that run ended with `17
-passed, 2 failed` (`signoff-top-b` and the ECO report that reads it). The
-two steps were run again alone in the same clone and passed (`SIGNOFF PASS
-pte_top_b: 29 passed`, ECO report pass). **Release 1.2 is signed off at all
-four levels, and all 19 own checks passed on its layouts.** Both lane DEFs
-equal release 1.0's, and the top's floorplan and placed DEFs equal release
-1.0's, by SHA-256.
+SIGNOFF_JOBS=10 SIGNOFF_PARALLEL=1` from a clean clone at commit 0f5ea10,
+whose flow, constraints, RTL and testbench are those of 43b3de3, with an
+empty `build/` and an empty `HOME` (runs 39 to 42, recorded in
+`runs/release_1200.rst`), built both revisions to GDS and gave `SIGNOFF
+PASS` on `pte_lane`, `pte_top`, `pte_lane_b` and `pte_top_b`, and ended `19
+passed, 0 failed` in 107 minutes. **Release 1.2 is signed off at all four
+levels, with every own check passing in one run.** Its seven DEFs equal
+those of the first release run (runs 35 to 38), in which `pte_top_b`'s
+sign-off ran out of memory beside the other top's and passed when run again
+alone. Both lane DEFs equal release 1.0's, and the top's floorplan and
+placed DEFs equal release 1.0's, by SHA-256. Run the release's sign-off one
+step at a time (`SIGNOFF_PARALLEL=1`): two tops' sign-offs side by side
+need more than the machine's 47 GB.
 
 ![routed top of release 1.2](runs/images/top_1200_routed.png)
 
 | Target | Required | Release 1.0 (A, B) | Release 1.2 revision A | Release 1.2 revision B | Run |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +20.3 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | 35-38 |
-| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +14.9 ps; B: +11.9, +9.9 ps at FF | lane +16.9 ps, top +19.4 ps at FF; flat +16.92 ps | lane +11.9 ps, top +14.4 ps at FF; flat +11.92 ps | 35-38 |
-| worst clock net at SS and FF | 100 ps (margin 95 ps) | 102.5 ps at SS (a miss) | 76.3 ps SS, 63.2 ps FF | 76.3 ps SS, 63.2 ps FF | 36, 38 |
-| clock pins at TT | 60 ps (margin 57 ps), registers and clock gates | registers 56.9 ps | registers 44.5 ps, gates 42.8 ps | registers 44.5 ps, gates 42.8 ps | 36, 38 |
-| top clock insertion at SS | | `clk` 615 ps, `axi_clk` 623 ps mean, skew 64 ps | `clk` 653 ps, `axi_clk` 654 ps, skew 84 ps, port skew 22.6 ps | A's tree | 36 |
-| paths between clk and axi_clk | met | top +20.3 ps | flat +119.65 ps clk to axi_clk, +62.27 ps axi_clk to clk at SS | same | 36, 38 |
-| ECO size | at most 3% | lane 0.012%, top 0.070% | | lane 3 of 33,267 (0.009%), top 9 of 24,722 (0.036%); hold class changed nothing | 37, 38 |
-| SLVT share, hold buffers (top) | 28%, 8% | 0.07%, 3.90% | 0.12%, 4.41% | 0.12%, 4.41% | 36, 38 |
-| static IR drop, top | 2.0% | 1.35% | 1.35% | | 36 |
-| DRC | no marker | 0 | 0 on sign-off's draw | 0 on sign-off's draw; four further draws not run | 35-38 |
+| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +20.3 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | 35-42 |
+| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +14.9 ps; B: +11.9, +9.9 ps at FF | lane +16.9 ps, top +19.4 ps at FF; flat +16.92 ps | lane +11.9 ps, top +14.4 ps at FF; flat +11.92 ps | 35-42 |
+| worst clock net at SS and FF | 100 ps (margin 95 ps) | 102.5 ps at SS (a miss) | 76.3 ps SS, 63.2 ps FF | 76.3 ps SS, 63.2 ps FF | 36, 38, 40, 42 |
+| clock pins at TT | 60 ps (margin 57 ps), registers and clock gates | registers 56.9 ps | registers 44.5 ps, gates 42.8 ps | registers 44.5 ps, gates 42.8 ps | 36, 38, 40, 42 |
+| top clock insertion at SS | | `clk` 615 ps, `axi_clk` 623 ps mean, skew 64 ps | `clk` 653 ps, `axi_clk` 654 ps, skew 84 ps, port skew 22.6 ps | A's tree | 36, 40 |
+| paths between clk and axi_clk | met | top +20.3 ps | flat +119.65 ps clk to axi_clk, +62.27 ps axi_clk to clk at SS | same | 36, 38, 40, 42 |
+| ECO size | at most 3% | lane 0.012%, top 0.070% | | lane 3 of 33,267 (0.009%), top 9 of 24,722 (0.036%); hold class changed nothing | 37, 38, 41, 42 |
+| SLVT share, hold buffers (top) | 28%, 8% | 0.07%, 3.90% | 0.12%, 4.41% | 0.12%, 4.41% | 36, 38, 40, 42 |
+| static IR drop, top | 2.0% | 1.35% | 1.35% | | 36, 40 |
+| DRC | no marker | 0 | 0 on sign-off's draw | 0 on sign-off's draw and four further draws, 1,090 of 1952 windows | 39-42 |
 
-`make handoff` was run on the release's databases: 36 files, 647 MB, and
-the manifest checks (see the record).
+`make handoff` was run on the release run's databases: 36 files, 647 MB,
+and the manifest checks (see the record).
+
+### DRC draws of release 1.2
+
+Sign-off's DRC checks a fifth of each die's windows, drawn by a seed. Four
+further draws on revision B's top (`make drc-seeds` rules, seeds 101 to 104,
+each `signoff run signoff/pte_top_b.toml --only drc --seed N` in a folder of
+its own, on a clean build at commit 0f5ea10 whose DEFs equal the release
+run's) found no marker; with sign-off's own draw they checked 1,090 of the
+top's 1952 windows (`runs/release_1200.rst`, DRC draws). The lane's layouts
+equal release 1.0's by SHA-256, so its draws of release 1.0 carry over
+(93 of 196 windows with sign-off's own draw); they were not run again.
 
 ### Open in release 1.2
 
-- `pte_top_b`'s sign-off was killed in the one release run and passed when
-  run again alone in the same clone (see above).
-- The four further DRC draws of revision B's top were not run: each takes
-  about ten thread-hours. The lane's layouts equal release 1.0's, so its
-  four draws of release 1.0 carry over (93 of 196 windows with sign-off's
-  own draw).
+- DRC is sampled: no draw checked the other 862 of the top's windows
+  or 103 of the lane's.
+- Sign-off's electrical check does not hold the clock trees' pins to the
+  100 ps clock limit; the layout metrics judge it in its place, and the
+  item stays in `signoff/pending` (`clock_net_slew_ps`, see Tools), tried
+  again with sign-off 1.6d.
 - The leaf split found no leaf of more than 32 registers on this top, so it
   changed nothing here; it was tried on the 1.1 GHz grade's tree only.
 - Release 1.0 stays buildable from its commit, 3a5eb6a, with its two clock
@@ -317,7 +329,9 @@ data transition limit, not to the constraints' 100 ps clock limit, and its
 clock check reads register clock pins only. The layout metrics stand in for
 both (`clock_net_slew_ps_SS`, `_FF` and `clock_pin_slew_ps_TT`, see
 `flow/metrics/README.rst`), and the item is listed in `signoff/pending` as
-`clock_net_slew_ps`.
+`clock_net_slew_ps`. It was tried again with sign-off 1.6d on release 1.0's
+rebuilt top, whose two clock nets read 102.5 ps: its electrical check still
+passes them (`runs/clock_net_check.rst`, Again with sign-off 1.6d).
 
 ## Use
 
