@@ -198,6 +198,82 @@ Chain Clock     Flops
 3     axi_clk   340
 ===== ========= =======
 
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, so that a late logic fix
+can be made in the metal layers alone. The spares stand in clusters, and a
+full cluster holds the following cells, all RVT, which most of the logic of
+both levels uses:
+
+========================= ===== ==============================================
+Cell                      Count Used for
+========================= ===== ==============================================
+``INVx1``                 2     inverted condition, inverter pair as a delay
+``NAND2x1``               2     qualified enable, AND with an inverter
+``NOR2x1``                2     OR of two conditions, sticky bit clear
+``AOI21x1``               1     set or hold term of a sticky bit
+``OAI21x1``               1     gated enable with an override
+``XOR2x2``                1     one-bit compare, swapped polarity
+``BUFx2``                 1     longer connection, hold delay
+``SDFHx1``                2     register stage, status bit
+``TIEHIx1``, ``TIELOx1``  1 + 1 tie-offs of the cluster
+========================= ===== ==============================================
+
+With these cells a cluster can qualify or gate an enable, invert or swap a
+condition, compare one bit, add a status bit that is set by one condition
+and cleared by another, and add a buffer to a longer connection or a hold
+delay. Two inverters, NAND2 and NOR2 are held, because most of these fixes
+need one gate and one inverter, and the sticky bit needs a flop, an AOI21 or
+OAI21 and an inverter for each polarity. Strengths are x1 and x2, so a spare
+loads the net it joins no more than the gates that synthesis chose. The flop
+is the design's own scan flop (``SDFHx1_ASAP7_75t_R``). The cells of a
+cluster take 1.72 um2 in two rows.
+
+The gates' inputs are tied to the cluster's ``TIEHIx1`` and the flops' D, SE
+and SI to its ``TIELOx1``. Every output is left open. The gates, tie cells and
+tie nets are ``dont_touch``, so no repair resizes or removes them. The flops
+are not, because a ``dont_touch`` flop stops the clock tree builder. Each
+spare flop is a sink of the clock of the nearest register that a clock port
+drives directly, ``axi_clk`` beside the AXI registers and ``clk`` elsewhere.
+The tree balances it like any other register, and the clock margins count
+its pin. The spare flops stand outside the scan chains, and the scan check
+exempts only spare flops whose output drives nothing. A fix that uses one
+must stitch it into the nearest chain.
+
+Placement
+~~~~~~~~~
+
+The clusters are inserted after global placement and before legalization,
+repair and the clock tree. The rows of each level are merged into rectangles
+of equal span and taken largest first. A rectangle gets a regular grid of
+clusters when it holds a logic cell beyond the reach of the grids so far,
+with the fewest points that bring every point of the rectangle within the
+reach. The reach is 2.5 um (lane) and 2 um (top) inside the 20 um rule,
+measured centre to centre, which leaves room for legalization.
+
+======= =============================================== ======== ======== =======
+Level   Rectangle                                       Grid     Clusters Reach
+======= =============================================== ======== ======== =======
+lane    logic half, 136.8 x 50.0 um                     8 x 3    24       17.5 um
+lane    slot beside the point macros, 21.2 x 86.1 um    1 x 7    7        17.5 um
+top     spine, 605.6 x 38.1 um                          36 x 2   72       18 um
+top     port column, 28.3 x 140.1 um                    2 x 7    14       18 um
+======= =============================================== ======== ======== =======
+
+In the lane, the spare area sets the pitch. 1% of its standard-cell area
+needs 28 clusters, and the grid's 31 clusters take 53.3 um2, 1.15% of the
+placed lane, which raises its placed utilization from 52.4% to 53.0%. At the
+top the distance sets the pitch, and its 86 clusters take 148 um2, about 4%
+of its cells. The top's channels and the gap between lanes 5 and 6 hold no
+logic cell after placement, so they get no cluster. The spare check on each
+routed database judges every logic cell against the 20 um rule, so a cell
+that later lands there fails it.
+
+The spares are inserted under the setting ``spare_cells`` of each level's
+``setup.tcl``. The flow counts them after every stage and stops if one is
+lost or changed. The 1.1 GHz grade turns the setting off.
+
 Lane views
 ----------
 

@@ -481,15 +481,17 @@ proc balance_gated_branches {clock cell window rounds} {
 # Clock buffers whose net is over the target transition at any pin are swapped for the next
 # stronger buffer of the list, round by round, and a clock gate, which keeps its size, gets the
 # list's weakest buffer beside it. The caller legalizes the cells afterwards.
-proc size_clock_drivers {buffers target rounds parasitics} {
+proc size_clock_drivers {buffers target rounds parasitics {split_strongest 0}} {
   set resized 0
   set buffered 0
+  set split 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
       set gate [string match ICG* [[$inst getMaster] getName]]
       set index [lsearch -exact $buffers [[$inst getMaster] getName]]
-      if {!$gate && ($index < 0 || $index == [llength $buffers] - 1)} {
+      set strongest [expr {$index == [llength $buffers] - 1}]
+      if {!$gate && ($index < 0 || ($strongest && !$split_strongest))} {
         continue
       }
       set output [output_term $inst]
@@ -512,6 +514,9 @@ proc size_clock_drivers {buffers target rounds parasitics} {
         insert_buffer -buffer_cell [lindex $buffers 0] -net [[$output getNet] getName] \
           -location [list [microns $x] [microns $y]] -buffer_name gate_drive -net_name gate_driven
         incr buffered
+      } elseif {$strongest} {
+        split_clock_net $inst $output "r${round}_$split"
+        incr split
       } else {
         replace_cell [$inst getName] [lindex $buffers [expr {$index + 1}]]
         incr resized
@@ -523,8 +528,40 @@ proc size_clock_drivers {buffers target rounds parasitics} {
     }
     estimate_parasitics $parasitics
   }
-  puts [format "clock drivers: %d resized and %d clock gates buffered for %.0f ps in %d rounds" $resized $buffered \
-    $target $round]
+  puts [format "clock drivers: %d resized, %d clock gates buffered and %d nets split for %.0f ps in %d rounds" \
+    $resized $buffered $split $target $round]
+}
+
+# A net that the strongest buffer still drives over the target has its loads split in two by
+# location, the second half on a copy of the buffer fed from the same net, so that the branch keeps
+# its depth and each half carries about half the wire.
+proc split_clock_net {driver output suffix} {
+  set loads {}
+  foreach term [[$output getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] < 2} {
+    return
+  }
+  set input NULL
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal]} {
+      set input [$term getNet]
+    }
+  }
+  set groups [split_by_location $loads [expr {([llength $loads] + 1) / 2}]]
+  $driver setLocation {*}[group_centre [lindex $groups 0]]
+  set name "[$driver getName]_split_$suffix"
+  set net [clock_net "[[$output getNet] getName]_split_$suffix"]
+  place_buffer [$driver getMaster] $name $input $net {*}[group_centre [lindex $groups 1]]
+  foreach term [lindex $groups 1] {
+    $term disconnect
+    $term connect $net
+  }
+  puts [format "clock split: %s, %d loads on %s, into %d and %d" [[$output getNet] getName] [llength $loads] \
+    [[$driver getMaster] getName] [llength [lindex $groups 0]] [llength [lindex $groups 1]]]
 }
 
 # registers in groups of at most count, by halving the longer side of their bounding box

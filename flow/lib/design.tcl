@@ -126,6 +126,11 @@ proc physical_masters {} {
 }
 
 proc save_stage {stage} {
+  global spare_cells build_dir
+  # spares are inserted at placement
+  if {[info exists spare_cells] && $spare_cells && [string index $stage 0] >= 3} {
+    check_spares $build_dir/spares.txt
+  }
   write_db [stage_path $stage odb]
   write_def [stage_path $stage def]
   write_verilog -remove_cells [physical_masters] [stage_path $stage v]
@@ -162,3 +167,5 @@ proc restore_stage {stage sdc {corners {}}} {
   set_layout_parasitics
   set_layout_layers
 }
+
+source [file join [file dirname [file normalize [info script]]] spares.tcl]

@@ -7,7 +7,8 @@ read_def $::env(IMAGE_DEF)
 set view [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "placement"}]
 
 # Placement shows cells, macros, pins and blockages. Routing adds the signal and clock wires, and
-# congestion draws the viewer's wire density estimate (RUDY) over the cells. The supply grid is
+# congestion draws the viewer's wire density estimate (RUDY) over the cells, and spares marks the
+# spare cells. The supply grid is
 # left out of all three.
 proc draw_view {} {
   global view
@@ -29,6 +30,11 @@ proc draw_view {} {
       gui::set_display_controls "Nets/*" visible true
       gui::set_display_controls "Nets/Power" visible false
       gui::set_display_controls "Nets/Ground" visible false
+    }
+    spares {
+      gui::set_display_controls "Layers/*" visible true
+      gui::set_display_controls "Shape Types/Pins" visible true
+      select -type Inst -name spare_c* -highlight 0
     }
     congestion {
       gui::set_heatmap RUDY ShowLegend 1

@@ -16,3 +16,7 @@ set slew_margin 15
 # sized the outline, with 3,800 more buffers and inverters than at 160 ps. The first placement
 # is repaired to release 1.0's 160 ps, and the clock tree stage brings every net under 120 ps.
 set place_transition 160
+
+# spares
+# The grade's layouts stay those of its release, which had no spares.
+set spare_cells 0

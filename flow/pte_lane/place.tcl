@@ -17,6 +17,10 @@ check_constraints
 global_placement -density $place_density -timing_driven
 report_stage 3_global_place
 
+if {$spare_cells} {
+  insert_spares $spare_reach $spare_share $build_dir/spares.txt
+}
+
 # repair and legalization
 # A grade may repair the first placement against a looser data limit than its own, because the
 # clock tree stage repairs every data net toward the limit again with the tree in place.

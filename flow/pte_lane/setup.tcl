@@ -80,6 +80,13 @@ set data_transition 160
 set repair_transition 120
 set slew_margin 25
 
+# spares
+# Clusters stand on a grid that brings every logic cell within the reach of one, 2 um inside the
+# 20 um rule to leave room for legalization.
+set spare_cells 1
+set spare_reach 17.5
+set spare_share 1.1
+
 # speed grade
 # a grade's own settings follow from a file beside this one
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {

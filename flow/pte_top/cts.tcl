@@ -69,7 +69,7 @@ if {$repair_held_last} {
   repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
 }
 if {$clock_slew_target > 0} {
-  size_clock_drivers $clock_buffers $clock_slew_target 4 -placement
+  size_clock_drivers $clock_buffers $clock_slew_target 4 -placement $clock_split_strongest
 }
 join_regions
 detailed_placement

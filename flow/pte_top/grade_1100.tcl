@@ -49,3 +49,8 @@ set setup_margin 30
 set leaf_register_limit 0
 set resize_wire_buffers 0
 set repair_held_last 0
+
+# spares
+# The grade's layouts stay those of its release, which had no spares and no split of clock nets.
+set spare_cells 0
+set clock_split_strongest 0

@@ -17,6 +17,10 @@ check_constraints
 global_placement -skip_initial_place -timing_driven -density $place_density
 report_stage 3_global_place
 
+if {$spare_cells} {
+  insert_spares $spare_reach $spare_share $build_dir/spares.txt
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design

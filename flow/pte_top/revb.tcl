@@ -16,6 +16,9 @@ set_layout_parasitics
 set_layout_layers
 set_propagated_clock [all_clocks]
 set start [record_instances]
+if {$spare_cells} {
+  file copy -force [file join [file dirname $::env(ECO_START)] spares.txt] $build_dir/spares.txt
+}
 set classes [dict create]
 
 # Hold is repaired to the flat-to-block gap and the allowance for sign-off's extraction, without

@@ -98,6 +98,10 @@ set resize_wire_buffers 1
 # tree and global route stages. Sign-off reads clock nets up to 1.27 times the flow's estimate that
 # a net was sized at, so 70 ps keeps them under 95 ps (see the clocking chapter, Sizing targets).
 set clock_slew_target 70
+# With spares in the spine, the builder hung seven clock gates 126 um apart on one BUFx12, which read
+# 77 ps at global route and 113 ps on the routed top. A net that the strongest buffer drives over
+# the target is split in two.
+set clock_split_strongest 1
 # A leaf of 32 registers on a BUFx8 reads at most 48 ps at TT, and the grade's leaf of 64 on one
 # BUFx12, which no stronger buffer can relieve, 60 ps. Larger leaves are split.
 set leaf_register_limit 32
@@ -116,6 +120,13 @@ set slew_margin 25
 # read at 184 ps, so the held nets are repaired again after the last timing repair of a stage, and
 # at global route on the routes themselves.
 set repair_held_last 1
+
+# spares
+# Clusters stand on a grid that brings every logic cell within the reach of one, 2 um inside the
+# 20 um rule to leave room for legalization.
+set spare_cells 1
+set spare_reach 18.0
+set spare_share 1.1
 
 # speed grade
 # a grade's own settings follow from a file beside this one
