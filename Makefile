@@ -3,7 +3,7 @@ BUILD := build
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top coverage-top early early-lane early-top fourstate fourstate-sim scan-lane scan-top test-scan-top ci signoff signoff-lane signoff-top FORCE
+.PHONY: help mutants-top synth-lane synth-top equiv-lane equiv-lane-placed equiv-top equiv-top-placed bench bench-lane bench-top coverage-top early early-lane early-top fourstate fourstate-sim scan-lane scan-top test-scan-top test-scan-spares ci signoff signoff-lane signoff-top FORCE
 
 comma := ,
 empty :=
@@ -49,10 +49,14 @@ help:
 	@echo "scan-lane                scan shift through every chain of the placed lane (LANE_PLACED_NETLIST)"
 	@echo "scan-top                 scan shift through all 68 chains of the placed top (TOP_PLACED_NETLIST) and its lanes"
 	@echo "test-scan-top            scan-top on its inputs and on copies with a chain list or link broken"
+	@echo "test-scan-spares         scan structure of the placed lane, and of copies with a spare flop or chain list broken"
 	@echo "ci                       the whole CI sequence"
 	@echo "signoff                  both levels of both revisions to GDS, sign-off of all four, and the own checks"
 	@echo "revb                     revision B: the ECO on revision A's routed lane and top"
 	@echo "signoff-revb             revision B to GDS, its sign-off at both levels, its own checks and ECO reports"
+	@echo "spares-lane spares-top   spare cells of each routed level, and spares-lane-b spares-top-b against revision A"
+	@echo "test-spares              the spare check on the placed lane and on damaged copies of it"
+	@echo "frozen-1200              outline, pins, macros, lanes, grid and feed points against release 1.2 (release-1200)"
 	@echo "handoff                  hand-off views of both levels and revisions (HANDOFF_REVISIONS)"
 	@echo "layout-1100              the 1.1 GHz grade of both levels to GDS, in build/lane_1100 and build/top_1100"
 	@echo "signoff-1100             the grade and release 1.0's revision A to GDS, sign-off of the grade and its own checks"
@@ -91,6 +95,11 @@ scan-top:
 test-scan-top:
 	python3 tests/scan/test_scan_top.py $(SCAN_TOP_INPUTS) --work $(BUILD)/scan/top/bad
 
+# the lane must hold a spare flop, pass as given, and fail each broken copy on the flop it breaks
+test-scan-spares:
+	python3 tests/scan/spare_flop_test.py --netlist $(LANE_PLACED_NETLIST) --chains $(LANE_CHAINS) \
+	  --work $(BUILD)/scan/spares
+
 # sign-off
 # each run gets its own folder, which sign-off empties first
 SIGNOFF_JOBS ?= 4
@@ -128,10 +137,10 @@ early-top: $(TOP_SYNTH_NETLIST) views-lane
 SIGNOFF_BUILD_JOBS ?= 3
 SIGNOFF_PARALLEL ?= 3
 REVA_BUILD := final-lane views-lane final-top
-REVA_STEPS := signoff-lane signoff-top:signoff-lane bumps-top scan-lane scan-top fourstate \
+REVA_STEPS := signoff-lane signoff-top:signoff-lane bumps-top scan-lane scan-top fourstate spares-lane spares-top \
   flat-timing:signoff-lane,signoff-top metrics-lane:signoff-lane,flat-timing metrics-top:signoff-top,flat-timing
 REVB_BUILD := revb
-REVB_STEPS := signoff-lane-b signoff-top-b:signoff-lane-b scan-top-b frozen-lane frozen-top \
+REVB_STEPS := signoff-lane-b signoff-top-b:signoff-lane-b scan-top-b frozen-lane frozen-top spares-lane-b spares-top-b \
   flat-timing-b:signoff-lane-b,signoff-top-b metrics-lane-b:signoff-lane-b,flat-timing-b \
   metrics-top-b:signoff-top-b,flat-timing-b \
   eco-report-lane:signoff-lane,signoff-lane-b,metrics-lane-b \
@@ -172,6 +181,7 @@ signoff-revb:
 # CI
 # every step runs even when an earlier one fails, and a step whose input is missing fails
 CI_STEPS := bench-lane bench-top mutants-top coverage-top $(PLACE_LANE) equiv-lane-placed early-lane early-top $(CHECK_FLOORPLAN) \
+  test-spares test-scan-spares \
   early-lane-1100 early-top-1100
 
 ci:

@@ -137,7 +137,7 @@ def read_report(path, revision, design, problems):
 
 def read_changes(path, problems):
     changes = {"instances_a": None, "added": None, "resized": None, "moved": None, "changed": None,
-               **dict.fromkeys(CLASSES)}
+               "spares": None, **dict.fromkeys(CLASSES)}
     lines = read_lines(path, "change list", problems)
     if lines is None:
         return changes
@@ -198,6 +198,8 @@ def read_changes(path, problems):
         changes[kind] = len(names[kind])
     changes.update(classes)
     changes["changed"] = len(set().union(*names.values()))
+    # spare cells are kept for later fixes in the metal layers
+    changes["spares"] = len({name for name in set().union(*names.values()) if name.startswith("spare_")})
     return changes
 
 
@@ -333,6 +335,7 @@ def main():
     row("instances resized", "", "count", None, changes["resized"], a_style="n/a")
     row("instances moved", "", "count", None, changes["moved"], a_style="n/a")
     row("changed share", "%", "share", None, share, b_rule=("at most", SHARE_LIMIT_PCT), a_style="n/a")
+    row("spares changed", "", "count", None, changes["spares"], b_rule=("at most", 0), a_style="n/a")
     for corner in ("SS", "FF"):
         row(f"hold WNS at {corner}", "ps", "slack", a[f"hold_{corner}"], b[f"hold_{corner}"],
             ("at least", 0), ("at least", 0))

@@ -35,3 +35,27 @@ drc-windows:
 DRC_TEST_RUN ?= $(BUILD)/signoff/pte_lane_b
 test-drc-windows:
 	python3 tests/release/drc_windows_test.py --run $(DRC_TEST_RUN) --work $(BUILD)/release/tests/drc_windows
+
+# Release 1.2, the last release without spares, is built from its commit in a folder of its own, and
+# each later level is held to its outline, pins, macros, lane placements, power grid and feed points.
+RELEASE_1200_COMMIT := 43b3de3
+RELEASE_1200_DIR ?= $(BUILD)/release_1200
+RELEASE_1200_BUILD ?= $(RELEASE_1200_DIR)/src/build
+.PHONY: release-1200 frozen-1200
+
+release-1200:
+	rm -rf $(RELEASE_1200_DIR)/src
+	mkdir -p $(RELEASE_1200_DIR)/src
+	git archive $(RELEASE_1200_COMMIT) | tar -x -C $(RELEASE_1200_DIR)/src
+	$(MAKE) -C $(RELEASE_1200_DIR)/src -j $(SIGNOFF_BUILD_JOBS) final-lane views-lane final-top revb
+
+# a missing layout of either release fails the comparison
+frozen-1200:
+	@status=0; \
+	for level in lane top lane_b top_b; do \
+	  name=$${level%_b}; \
+	  python3 flow/release/same_sections.py --a $(RELEASE_1200_BUILD)/$$level/6_final.def --b $(BUILD)/$$level/6_final.def \
+	    --level $$level || status=1; \
+	  python3 flow/eco/frozen_geometry.py --a $(RELEASE_1200_BUILD)/$$level/6_final.def --b $(BUILD)/$$level/6_final.def \
+	    --level $$level || status=1; \
+	done; exit $$status

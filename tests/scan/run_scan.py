@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift a pseudo-random pattern through every scan chain of the placed lane, or of the top with its eight lanes."""
+"""Check that every scan flop of the placed lane, or of the top and its lane, is in a chain, and shift a
+pseudo-random pattern through every chain of the lane, or of the top with its eight lanes."""
 
 import argparse
 import os
@@ -27,12 +28,16 @@ def read_chains(path, count):
     if not os.path.isfile(path):
         fail("missing chain list " + path)
     positions = {}
+    names = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            chain, position, _ = line.split(None, 2)
-            positions.setdefault(int(chain), []).append(int(position))
+            fields = line.split(None, 2)
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+                fail("%s: cannot read the line %r" % (path, line.rstrip("\n")))
+            positions.setdefault(int(fields[0]), []).append(int(fields[1]))
+            names.append(database_name(fields[2].strip()))
     if sorted(positions) != list(range(count)):
         fail("%s lists chains %s, not 0 to %d" % (path, sorted(positions), count - 1))
     lengths = []
@@ -40,7 +45,274 @@ def read_chains(path, count):
         if sorted(positions[chain]) != list(range(len(positions[chain]))):
             fail("chain %d positions in %s are not 0 to %d" % (chain, path, len(positions[chain]) - 1))
         lengths.append(len(positions[chain]))
-    return lengths
+    return lengths, names
+
+
+# the chain list holds database names, which put a backslash before each bracket
+def database_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# netlist reading
+# The netlist is read as tokens (escaped names, plain names, constants and marks) so that an
+# escaped name holding brackets, dots or dollars stays one name. Any other text stops the check.
+TOKEN = re.compile(r"(?:\s|//[^\n]*|/\*[\s\S]*?\*/)*"
+                   r"(?:(\\\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)|([()\[\]{}:;,.#=]))")
+ESCAPED, PLAIN, NUMBER = 1, 2, 3
+DECLARATIONS = ("input", "output", "inout", "wire")
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.ranges = {}
+        self.instances = {}
+        self.assigned = []
+
+
+class Reader:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            fail("missing netlist " + path)
+        self.path = path
+        with open(path) as handle:
+            self.text = handle.read()
+        self.tokens = []
+        end = 0
+        for found in TOKEN.finditer(self.text):
+            if found.start() != end:
+                break
+            self.tokens.append((found.lastindex, found.group(found.lastindex), found.start(found.lastindex)))
+            end = found.end()
+        if self.text[end:].strip():
+            self.stop("cannot read the text at %r" % self.text[end:end + 40], end)
+        self.index = 0
+
+    def stop(self, message, offset=None):
+        if offset is None:
+            offset = self.tokens[min(self.index, len(self.tokens) - 1)][2] if self.tokens else 0
+        fail("%s line %d: %s" % (self.path, self.text.count("\n", 0, offset) + 1, message))
+
+    def peek(self):
+        return self.tokens[self.index][1] if self.index < len(self.tokens) else ""
+
+    def take(self, expected=None):
+        if self.index >= len(self.tokens):
+            self.stop("the netlist ends early")
+        kind, text, _ = self.tokens[self.index]
+        if expected is not None and (text != expected or kind == ESCAPED):
+            self.stop("expected %s, found %s" % (expected, text))
+        self.index += 1
+        return text
+
+    def keyword(self, word):
+        return self.index < len(self.tokens) and self.tokens[self.index][:2] == (PLAIN, word)
+
+    def name(self):
+        if self.index >= len(self.tokens) or self.tokens[self.index][0] not in (ESCAPED, PLAIN):
+            self.stop("expected a name, found %s" % self.peek())
+        text = self.take()
+        return text[1:] if text.startswith("\\") else text
+
+    def number(self):
+        if self.index >= len(self.tokens) or self.tokens[self.index][0] != NUMBER or "'" in self.peek():
+            self.stop("expected an index, found %s" % self.peek())
+        return int(self.take())
+
+    # [msb:lsb] or [bit]
+    def select(self):
+        self.take("[")
+        first = self.number()
+        last = first
+        if self.peek() == ":":
+            self.take()
+            last = self.number()
+        self.take("]")
+        return first, last
+
+    # a net reference is (name, (first, last) or None); a constant is (None, None)
+    def expression(self):
+        if self.peek() == "{":
+            self.take()
+            parts = self.expression()
+            while self.peek() == ",":
+                self.take()
+                parts += self.expression()
+            self.take("}")
+            return parts
+        if self.index < len(self.tokens) and self.tokens[self.index][0] == NUMBER:
+            self.take()
+            return [(None, None)]
+        name = self.name()
+        return [(name, self.select() if self.peek() == "[" else None)]
+
+    def modules(self):
+        found = {}
+        while self.index < len(self.tokens):
+            self.take("module")
+            module = Module(self.name())
+            if module.name in found:
+                self.stop("module %s is defined twice" % module.name)
+            found[module.name] = module
+            if self.peek() == "(":
+                self.take()
+                while self.peek() != ")":
+                    module.ports.append(self.name())
+                    if self.peek() != ",":
+                        break
+                    self.take()
+                self.take(")")
+            self.take(";")
+            while not self.keyword("endmodule"):
+                self.item(module)
+            self.take()
+        return found
+
+    def item(self, module):
+        if any(self.keyword(word) for word in DECLARATIONS):
+            self.take()
+            if self.keyword("wire"):
+                self.take()
+            span = self.select() if self.peek() == "[" else None
+            while True:
+                name = self.name()
+                if span:
+                    module.ranges[name] = span
+                if self.peek() != ",":
+                    break
+                self.take()
+            self.take(";")
+        elif self.keyword("assign"):
+            self.take()
+            while True:
+                module.assigned += self.expression()
+                self.take("=")
+                module.assigned += self.expression()
+                if self.peek() != ",":
+                    break
+                self.take()
+            self.take(";")
+        else:
+            master = self.name()
+            name = self.name()
+            if name in module.instances:
+                self.stop("instance %s appears twice" % name)
+            pins = {}
+            self.take("(")
+            while self.peek() == ".":
+                self.take()
+                pin = self.name()
+                self.take("(")
+                pins[pin] = self.expression() if self.peek() != ")" else []
+                self.take(")")
+                if self.peek() == ",":
+                    self.take()
+            self.take(")")
+            self.take(";")
+            module.instances[name] = (master, pins)
+
+
+def read_netlist(path):
+    found = Reader(path).modules()
+    if len(found) != 1:
+        fail("%s holds %d modules, and the structure check reads a flat netlist" % (path, len(found)))
+    return list(found.values())[0]
+
+
+def bits(module, reference):
+    name, span = reference
+    if name is None:
+        return [None]
+    if span is None:
+        span = module.ranges.get(name)
+        if span is None:
+            return [name]
+    first, last = span
+    step = 1 if last >= first else -1
+    return ["%s[%d]" % (name, bit) for bit in range(first, last + step, step)]
+
+
+# structure
+SCAN_FLOP = re.compile(r"SDF[HL]\w*_ASAP7_75t_\w+$")
+SHOWN = 20
+
+
+def is_scan_flop(master, pins):
+    return SCAN_FLOP.match(master) is not None or ("SI" in pins and "QN" in pins)
+
+
+# the pins on each net bit
+def connections(module):
+    found = {}
+    for name, (_, pins) in module.instances.items():
+        for pin, references in pins.items():
+            for reference in references:
+                for bit in bits(module, reference):
+                    found.setdefault(bit, []).append("%s/%s" % (name, pin))
+    for reference in module.assigned:
+        for bit in bits(module, reference):
+            found.setdefault(bit, []).append("an assignment")
+    return found
+
+
+# what a spare flop's output drives, or None when it drives nothing
+def spare_load(module, name, pins, connected, ports):
+    references = pins.get("QN", [])
+    if not references:
+        return None
+    net = [bit for reference in references for bit in bits(module, reference)]
+    if len(net) != 1 or net[0] is None:
+        return "has its QN on a constant or a bus"
+    if net[0] in ports:
+        return "drives the port " + net[0]
+    others = [pin for pin in connected.get(net[0], []) if pin != name + "/QN"]
+    if not others:
+        return None
+    return "drives the net %s, which reaches %s%s" % (
+        net[0], others[0], " and %d more" % (len(others) - 1) if len(others) > 1 else "")
+
+
+def check_structure(label, netlist, names):
+    module = read_netlist(netlist)
+    connected = connections(module)
+    ports = {bit for port in module.ports for bit in bits(module, (port, None))}
+
+    offenders = []
+    listed = {}
+    for name in names:
+        listed[name] = listed.get(name, 0) + 1
+    for name, count in listed.items():
+        if count > 1:
+            offenders.append("chain entry %s is listed %d times" % (name, count))
+        if name not in module.instances:
+            offenders.append("chain entry %s is not in the netlist" % name)
+        elif not is_scan_flop(*module.instances[name]):
+            offenders.append("chain entry %s is not a scan flop (%s)" % (name, module.instances[name][0]))
+
+    chained = 0
+    spares = 0
+    for name, (master, pins) in module.instances.items():
+        if not is_scan_flop(master, pins):
+            continue
+        if name in listed:
+            chained += 1
+        elif not name.startswith("spare_"):
+            offenders.append("scan flop %s (%s) is in no chain" % (name, master))
+        else:
+            load = spare_load(module, name, pins, connected, ports)
+            if load:
+                offenders.append("spare flop %s is in no chain and %s" % (name, load))
+            else:
+                spares += 1
+
+    print("structure %s: %d scan flops chained, %d spare flops exempt, %d at fault in %s" % (
+        label, chained, spares, len(offenders), netlist))
+    for line in offenders[:SHOWN]:
+        print("structure %s FAIL %s" % (label, line))
+    if len(offenders) > SHOWN:
+        print("structure %s FAIL %d more at fault" % (label, len(offenders) - SHOWN))
+    return len(offenders), "%s %d chained, %d spare" % (label, chained, spares)
 
 
 # The kit ships behavioral models for the RVT cells only. The LVT and SLVT cells share their
@@ -186,13 +458,31 @@ def main():
     parser.add_argument("--simulator", help="a simulator command, up to its file list, in place of a Verilator build")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--structure-only", action="store_true", help="stop after the structure check")
     options = parser.parse_args()
 
-    lane_lengths = read_chains(options.chains, LANE_CHAINS)
+    started = time.time()
+    lane_lengths, lane_names = read_chains(options.chains, LANE_CHAINS)
+    checks = [("lane", options.netlist, lane_names)]
     if options.top_netlist:
         if not options.top_chains:
             fail("a run of the top needs --top-chains")
-        top_lengths = read_chains(options.top_chains, TOP_CHAINS)
+        top_lengths, top_names = read_chains(options.top_chains, TOP_CHAINS)
+        checks.append(("top", options.top_netlist, top_names))
+    faults = 0
+    summaries = []
+    for label, netlist, entries in checks:
+        count, summary = check_structure(label, netlist, entries)
+        faults += count
+        summaries.append(summary)
+    print("structure check %.1f s" % (time.time() - started))
+    if faults:
+        fail("structure, %d at fault" % faults)
+    if options.structure_only:
+        print("SCAN PASS structure " + ", ".join(summaries))
+        return
+
+    if options.top_netlist:
         # chain 4 + 8i + k at the top ports is chain k of lane i
         lengths = top_lengths + lane_lengths * LANES
         names = [" (top %d)" % chain for chain in range(TOP_CHAINS)]

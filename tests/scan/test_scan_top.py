@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the top's scan shift on its inputs and on broken copies, which must fail on exactly the chains they break."""
+"""Run the top's scan check on its inputs and on broken copies, which must fail on exactly the chains they break."""
 
 import argparse
 import os
@@ -41,13 +41,16 @@ def last_line(text, chain):
     return max(chain_lines(text, chain), key=lambda line: int(line.split()[1]))
 
 
-def lengthen(text, chain):
-    last = last_line(text, chain).split(None, 2)
-    return text + "%d %d %s" % (chain, int(last[1]) + 1, last[2])
-
-
 def shorten(text, chain):
     return text.replace(last_line(text, chain), "", 1)
+
+
+# The last flop of one chain is listed at the end of another, so every flop keeps its one entry and
+# only the shift finds the two chain lengths wrong.
+def move(text, source, target):
+    line = last_line(text, source)
+    position = int(last_line(text, target).split()[1]) + 1
+    return shorten(text, source).rstrip("\n") + "\n%d %d %s\n" % (target, position, line.split(None, 2)[2].strip())
 
 
 # the flop at a chain position takes a constant on its scan input, which cuts the chain there
@@ -117,38 +120,36 @@ def main():
     def copy(case, name, text):
         return write(os.path.join(work, case, name), text)
 
-    # name, inputs, chains expected to fail
+    # name, inputs, chains expected to fail, start of the last line
     cases = [
-        ("given", given, set()),
-        ("top_chain_1_longer",
-         dict(given, top_chains=copy("top_chain_1_longer", "top_chains.txt", lengthen(top_chains, 1))),
-         {1}),
-        ("lane_chain_5_shorter",
-         dict(given, chains=copy("lane_chain_5_shorter", "lane_chains.txt", shorten(lane_chains, 5))),
-         {lane_chain(index, 5) for index in range(LANES)}),
+        ("given", given, set(), "SCAN PASS"),
+        ("top_flop_1_to_2",
+         dict(given, top_chains=copy("top_flop_1_to_2", "top_chains.txt", move(top_chains, 1, 2))),
+         {1, 2}, "SCAN FAIL"),
+        ("lane_flop_5_to_6",
+         dict(given, chains=copy("lane_flop_5_to_6", "lane_chains.txt", move(lane_chains, 5, 6))),
+         {lane_chain(index, chain) for index in range(LANES) for chain in (5, 6)}, "SCAN FAIL"),
+        ("top_chain_3_shorter",
+         dict(given, top_chains=copy("top_chain_3_shorter", "top_chains.txt", shorten(top_chains, 3))),
+         set(), "SCAN FAIL structure"),
         ("top_chain_2_cut",
          dict(given, top_netlist=copy("top_chain_2_cut", "top.v", cut(top, top_chains, 2, 700))),
-         {2}),
+         {2}, "SCAN FAIL"),
         ("lane_chain_3_cut",
          dict(given, netlist=copy("lane_chain_3_cut", "lane.v", cut(lane, lane_chains, 3, 300))),
-         {lane_chain(index, 3) for index in range(LANES)}),
+         {lane_chain(index, 3) for index in range(LANES)}, "SCAN FAIL"),
         ("lane_2_inputs_swapped",
          dict(given, top_netlist=copy("lane_2_inputs_swapped", "top.v", swap(top, "u_lane2", 0, 1))),
-         {lane_chain(2, 0), lane_chain(2, 1)}),
+         {lane_chain(2, 0), lane_chain(2, 1)}, "SCAN FAIL"),
         ("top_netlist_missing",
          dict(given, top_netlist=os.path.join(work, "top_netlist_missing", "absent.v")),
-         set()),
+         set(), "SCAN FAIL missing netlist"),
     ]
 
     wrong = 0
-    for name, inputs, expected in cases:
+    for name, inputs, expected, ending in cases:
         status, failed, last = run(options.simulator, os.path.join(work, name), inputs)
-        if name == "given":
-            good = status == 0 and not failed and last.startswith("SCAN PASS")
-        elif expected:
-            good = status == 1 and failed == expected and last.startswith("SCAN FAIL")
-        else:
-            good = status == 1 and not failed and last.startswith("SCAN FAIL missing netlist")
+        good = status == (0 if name == "given" else 1) and failed == expected and last.startswith(ending)
         print("%s %s: exit %d, failing chains %s, %s" % (
             "ok" if good else "WRONG", name, status, " ".join(str(chain) for chain in sorted(failed)) or "none", last))
         wrong += not good
