@@ -385,12 +385,20 @@ for {set k 0} {$k < $chain_target} {incr k} {
   incr chained $length
 }
 
+# a spare flop stands outside the chains only while its output drives nothing
 set scan_total 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm QN] ne "NULL"} {
-    incr scan_total
+    set output [[$inst findITerm QN] getNet]
+    if {[string match spare_c* [$inst getName]] &&
+        ($output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0))} {
+      incr spare_flops
+    } else {
+      incr scan_total
+    }
   } elseif {[string match DFF* [$master getName]]} {
     lappend plain [$inst getName]
   }
@@ -405,7 +413,7 @@ if {[llength $lengths] == $chain_target && [tcl::mathfunc::max {*}$lengths] - [t
   miss scan "chain lengths [join $lengths {, }] are not balanced"
 }
 if {"scan" ni $misses} {
-  pass scan "$chain_target chains of [join $lengths {, }] flops, every flop a scan flop"
+  pass scan "$chain_target chains of [join $lengths {, }] flops, every flop a scan flop, $spare_flops unused spare flops outside them"
 }
 
 # layers in use

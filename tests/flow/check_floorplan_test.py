@@ -40,6 +40,18 @@ def cut_chain(text):
     return text[:match.start()] + text[match.end():]
 
 
+def use_spare_flop(text):
+    # the first spare flop's open output joins a logic net, as a fix that forgets the chain would leave it
+    flop = re.search(r"^\s*- (spare_c\d+_dff_\d+) SDF", text, re.M)
+    if not flop:
+        raise ValueError("no spare flop in the placed lane")
+    nets = text.index("\nNETS ")
+    net = re.compile(r"\n\s*- \S+ \( (?!PIN)\S+ [A-Z]+\d? \)").search(text, nets)
+    if not net:
+        raise ValueError("no logic net in the nets")
+    return text[:net.end()] + f" ( {flop[1]} QN )" + text[net.end():]
+
+
 def open_point_gap(text):
     # the upper point memory loses its south keep-out, so the gap between the two is open
     pattern = r"(u_store\.g_macro\\\[1\\\]\.u_sram\.u_ram fakeram_256x64 \+ FIXED \( \d+ \d+ \) \w+ \+ HALO \d+ )\d+( \d+ \d+ ;)"
@@ -74,6 +86,7 @@ def main():
         ("pin_north", "pins", move_pin_north, None),
         ("bank_mirrored", "orientation", mirror_bank, None),
         ("chain_cut", "scan", cut_chain, None),
+        ("spare_flop_used", "scan", use_spare_flop, None),
         ("point_gap_open", "keepout", open_point_gap, None),
         ("layers_m7", "settings", None, raise_layers),
     ]
