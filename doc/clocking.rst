@@ -153,6 +153,12 @@ the top's settings (``flow/pte_top/setup.tcl``) and left out for the grade:
 * Each clock driver over 70 ps at SS is swapped for the next stronger
   buffer of the tree's list, and a clock gate over it gets a buffer beside
   its output, at the end of the tree stage and again on the global routes.
+* From release 1.3 on, a net that the strongest buffer, ``BUFx12``, still
+  drives over 70 ps has its loads split in two by location, the second half
+  on a copy of the buffer fed from the same net. With the spare flops among
+  the sinks, the builder hung seven clock gates 126 um apart on one
+  ``BUFx12``, which read 77 ps on the global routes and 113.5 ps on the
+  flow's extraction of the routed top.
 * The held nets (``scan_en``, ``test_mode``) are repaired once more after
   the last timing repair of each stage and on the global routes. Timing
   repair resizes cells on nets that the constraints hold constant without

@@ -215,3 +215,77 @@ grade's limits, the testbench and release 1.0's records.
      - sign-off's power check of both configurations of the grade, with the
        workload at 0.909 ns in the release 1.1 record
      - passes
+
+Release 1.3 spare cells
+-----------------------
+
+The plan of the spare cells was read against the requirements, the limits
+and release 1.2's records. The ids are those of this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Spare flops with their clock tied are registers without a clock,
+       which sign-off's constrained check and the flow's own constraint
+       check report as unclocked, in both modes and revisions.
+     - high
+     - Each spare flop is a sink of the nearest ungated register's clock,
+       ``axi_clk`` in its region and ``clk`` elsewhere, with D, SE and SI
+       tied. The tree balances it and the clock margins count its pin.
+     - sign-off's constrained and clocks checks of ``pte_lane``,
+       ``pte_top``, ``pte_lane_b`` and ``pte_top_b`` in the release 1.3
+       run, in func and shift
+     - passes
+   * - S2
+     - A fix that hangs a tied spare flop on a leaf adds an unbalanced sink,
+       and leaves the used flop off the scan chains while a scan check that
+       exempts spares by name stays quiet.
+     - high
+     - Spare flops are clocked when the tree is built. The scan check
+       exempts only spare flops whose output drives nothing, and a fix
+       stitches a used spare flop into the nearest chain.
+     - ``make test-scan-spares`` (in CI), whose case with a spare flop
+       driving logic must fail the scan check
+     - passes
+   * - S3
+     - Revision B is made by its ECO on revision A. After a metal fix on A,
+       that ECO would pad the fix's new paths with new base cells, so B's
+       base layers would differ from the B that ships.
+     - high
+     - A metal fix is a script on each revision's own routed database of
+       release 1.3, with hold and slew cells taken from the spares. B is
+       not derived again from a fixed A.
+     - the release 1.3 record, which names each revision's routed database
+       as the start of a later fix
+     - recorded
+   * - S4
+     - Clusters only below the lane's macro row leave the slot beside the
+       point macros about 85 um from a cluster, and top buffers in the
+       channels over 20 um from the spine. 1% of the lane's cell area moves
+       its utilization by about 0.55 points.
+     - medium
+     - The grid covers every rectangle of rows that holds logic, the lane's
+       slot included. The 20 um rule is checked on the routed database,
+       and the cost is stated.
+     - the spare check of each routed level (``make spares-lane``,
+       ``spares-top``, ``spares-lane-b``, ``spares-top-b``) in the release
+       1.3 run, with the worst distance and the spare area share
+     - passes
+   * - S5
+     - The grade runs the same placement scripts, so spares inserted there
+       would change its placement and its DEFs would no longer equal
+       release 1.1's.
+     - medium
+     - Spares, and the split of clock nets that came with them, are
+       inserted only under settings that the grade's settings turn off.
+     - the grade's layouts rebuilt once after the flow change, with DEF
+       hashes equal to release 1.1's (release 1.3 record)
+     - passes

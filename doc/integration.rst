@@ -183,6 +183,35 @@ balanced against release 1.2's views, not release 1.0's. The port budgets
 count from the mean arrival at the registers, so the external delays of
 :doc:`budgets` are unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.2 for the 1.0 GHz block. Its ports, pins and
+pin order, outline, memories, lane placements, supply grid and bump sites
+are release 1.2's, and so are both levels' die area and pins in the DEF,
+byte for byte. Both levels carry spare cells in their base layers: 31
+clusters in each lane and 86 at the top, each of two inverters, two NAND2,
+two NOR2, an AOI21, an OAI21, an XOR2, a buffer, two scan flops and a high
+and a low tie cell (see :doc:`floorplan`, Spare cells). The spares are
+named ``spare_c<cluster>_<kind>_<index>``. Their gates have tied inputs and
+open outputs, and their flops are clocked, outside the scan chains, so the
+scan chains, their lengths and their ports are unchanged. A later fix in
+the metal layers starts from each revision's own routed database of
+release 1.3 and takes its cells from the spares.
+
+The lane was placed and routed again, so its abstract, timing views,
+netlist and extraction are new, and the chip must take release 1.3's lane
+files together with its top's. At SS the lane's registers are clocked
+216.8 ps after its ``clk`` pin with 35.0 ps of skew among them, against
+215.0 and 47.7 ps in release 1.2, and the lane's views state the new
+insertion delay. The top's registers are clocked about 629 ps after the
+``clk`` pin and 642 ps after the ``axi_clk`` pin at SS, with 80 ps of skew,
+against 653, 654 and 84 ps in release 1.2. The chip's trees must be
+balanced against release 1.3's views. The port budgets count from the mean
+arrival at the registers, so the external delays of :doc:`budgets` are
+unchanged. The spare flops add 62 clock pins to each lane and 172 to the
+top, and about 0.15 mW to each lane's power in sign-off's workload.
+
 1.1 GHz grade
 -------------
 
