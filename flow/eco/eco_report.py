@@ -40,7 +40,7 @@ def read_lines(path, what, problems):
     return None
 
 
-def read_report(path, revision, design, problems):
+def read_report(path, revision, design, problems, notes):
     figures = dict.fromkeys(("hold_SS", "hold_FF", "setup_SS", "data_slew", "clock_slew"))
     where = f"{revision} report {path}"
     try:
@@ -86,9 +86,33 @@ def read_report(path, revision, design, problems):
             return None
         return value
 
+    # A run is open only on rows of the pending list. Rows that say sign-off itself cannot judge an
+    # item ('tool:') are taken and listed, and so is a top's levels item that a block's open run
+    # leaves open, because the block's own report judges that run. Any other open item fails.
     verdict = field("verdict")
-    if verdict is not missing and verdict != "PASS":
+    if verdict is not missing and verdict not in ("PASS", "OPEN"):
         problems.append(f"{where}: verdict is {verdict}, not PASS")
+    if verdict == "OPEN":
+        checks = field("checks")
+        taken = 0
+        for check, body in sorted(checks.items()) if isinstance(checks, dict) else []:
+            if not isinstance(body, dict) or body.get("status") != "open":
+                continue
+            for item in body.get("items", []):
+                if not isinstance(item, dict) or item.get("status") in ("pass", "n/a"):
+                    continue
+                name = f"{check}/{item.get('name')}"
+                reason = item.get("pending")
+                if isinstance(reason, str) and reason.startswith("tool:"):
+                    notes.append(f"{revision} open on a tool row: {name}: {item.get('text')}")
+                    taken += 1
+                elif check == "levels" and str(item.get("text", "")).endswith("says OPEN"):
+                    notes.append(f"{revision} open with a block: {name}: {item.get('text')}")
+                    taken += 1
+                else:
+                    problems.append(f"{where}: {name} is open, not on a tool row: {item.get('text')}")
+        if not taken:
+            problems.append(f"{where}: verdict is OPEN, with no open item found")
     top = field("top")
     if top is not missing and top != design:
         problems.append(f"{where}: the design is {top}, not {design}")
@@ -291,10 +315,11 @@ def main():
     arguments = parser.parse_args()
     design = f"pte_{arguments.level}"
     problems = []
+    notes = []
 
     # inputs
-    a = read_report(arguments.a_report, "A", design, problems)
-    b = read_report(arguments.b_report, "B", design, problems)
+    a = read_report(arguments.a_report, "A", design, problems, notes)
+    b = read_report(arguments.b_report, "B", design, problems, notes)
     changes = read_changes(arguments.changes, problems)
     metrics = read_metrics(arguments.metrics, arguments.level, problems)
     flat = None
@@ -361,6 +386,8 @@ def main():
 
     title = f"ECO report, {design}"
     text = [title, "=" * len(title), "", *table, ""]
+    if notes:
+        text += ["Open in sign-off::", "", *(f"   {line}" for line in notes), ""]
     if problems or failures:
         text += ["Findings::", "", *(f"   {line}" for line in problems + failures), ""]
     text += [f"eco report {arguments.level} {verdict}", ""]
@@ -373,6 +400,8 @@ def main():
         verdict = "FAIL"
 
     print("\n".join(table))
+    for line in notes:
+        print(f"open: {line}")
     for line in problems + failures:
         print(f"FAIL: {line}")
     print(f"eco report {arguments.level} {verdict}")

@@ -103,6 +103,20 @@ def main():
             copy[last] = value
         return change
 
+    def over_b_limit(copy):
+        for item in copy["checks"]["electrical"]["items"]:
+            if item["name"].startswith("slew/"):
+                item["text"] = WORST_SLEW.sub(lambda match: f"worst {match[1]} 0.1252 ns (at most 0.16)", item["text"])
+
+    # an open run, as sign-off prints one on a row of the pending list
+    def opened(reason):
+        def change(copy):
+            copy["verdict"] = "OPEN"
+            copy["checks"]["frozen"] = {"status": "open", "items": [
+                {"name": "run", "status": "error", "text": "frozen.start is the final layout itself",
+                 "pending": reason}]}
+        return change
+
     over_share = int(instances * 0.03) + 1
     crowd = [f"added hold_crowd{index} HB1xp67_ASAP7_75t_R hold" for index in range(over_share)]
 
@@ -127,8 +141,12 @@ def main():
          "B hold WNS at FF is -2.10 ps (limit at least 0)"),
         ("b_verdict_fail", {"b.json": damaged_report(assign(["verdict"], "FAIL"))},
          "verdict is FAIL, not PASS"),
-        ("b_transition_of_a", {"b.json": json.dumps(b, indent=1)},
+        ("b_transition_over_120", {"b.json": damaged_report(over_b_limit)},
          "B data transition is "),
+        ("b_open_on_tool_row", {"b.json": damaged_report(opened("tool: the check cannot judge an unchanged layout"))},
+         None),
+        ("b_open_on_other_row", {"b.json": damaged_report(opened("the fix is not in yet"))},
+         "frozen/run is open, not on a tool row"),
     ]
 
     for name, replaced, message in cases:
