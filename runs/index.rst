@@ -526,6 +526,54 @@ files named in the last column.
      - 24,722
      - 3,402
      - :doc:`release_1200`
+   * - 43
+     - 8801a8b
+     - lane
+     - release 1.3, revision A, one run
+     - +31.2
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 33,772
+     - 4,769
+     - :doc:`release_1300`
+   * - 44
+     - 8801a8b
+     - top
+     - release 1.3, revision A, one run
+     - +47.5
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 24,344
+     - 3,452
+     - :doc:`release_1300`
+   * - 45
+     - 8801a8b
+     - lane
+     - release 1.3, revision B, one run
+     - +31.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,772
+     - 4,769
+     - :doc:`release_1300`
+   * - 46
+     - 8801a8b
+     - top
+     - release 1.3, revision B, one run
+     - +47.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 24,344
+     - 3,452
+     - :doc:`release_1300`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area

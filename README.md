@@ -15,9 +15,98 @@ the lane (`pte_lane`, hardened once and placed eight times) and the top
 
 ![placed top level](runs/images/top_placed.png)
 
+## Release 1.3: spare cells in the base of the 1.0 GHz block
+
+Release 1.3 replaces release 1.2 for the 1.0 GHz block in revisions A and B.
+Both levels now hold spare cells in their base layers, so that a logic fix
+found after the base masks can be made in the metal layers alone: 31
+clusters in the lane and 86 at the top, each of two inverters, two NAND2,
+two NOR2, an AOI21, an OAI21, an XOR2, a buffer, two scan flops and a high
+and a low tie cell, all RVT at x1 and x2 (see the floorplan chapter, Spare
+cells). The gates' inputs are tied to the cluster's tie cells and their
+outputs are open. The flops are clocked by the nearest ungated leaf and stand
+outside the scan chains. The RTL, testbench, locked limits, outlines, pins
+and pin order, macro places, lane placements, power grid, bump feed points
+and release 1.2's clock margins are kept. Each level's placement and every
+stage after it are new, and revision B is made again by its ECO on the new
+revision A.
+
+Release 1.3 is commit 8801a8b. One `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10 SIGNOFF_PARALLEL=1` from a clean clone of that commit, with
+an empty `build/` and an empty `HOME` (runs 43 to 46, recorded in
+`runs/release_1300.rst`), built both revisions to GDS, gave `SIGNOFF PASS`
+on `pte_lane` and `pte_top` and `SIGNOFF OPEN` on `pte_lane_b` and
+`pte_top_b`, and ended `23 passed, 0 failed` in 101 minutes, the spare check
+of all four included. **Revision A is signed off at both levels. Revision B
+is not signed off by sign-off: its only open items are the lane's frozen
+check and 3% goal, which sign-off cannot judge on a lane that its ECO left
+equal to revision A ('tool:' rows, see Open below), and the top's `levels`
+check, which stays open with the lane's run.** Every other check of revision
+B passed, and the project's own checks stand in for the open ones.
+
+![spare cells of the top, marked green](runs/images/top_spares.png)
+
+| Target | Required | Release 1.2 (A, B) | Release 1.3 revision A | Release 1.3 revision B | Run |
+|---|---|---|---|---|---|
+| core clock | 1.0 GHz at SS with OCV | lane +24.8 ps, top +26.2 ps; flat +24.44 ps | lane +31.2 ps, top +47.5 ps; flat +25.88 ps | lane +31.2 ps, top +47.4 ps; flat +25.88 ps | 43-46 |
+| hold | 5 ps (A), 10 ps (B) of uncertainty | A: lane +16.9, top +19.4 ps; B: +11.9, +14.4 ps at FF | lane +17.0 ps, top +16.7 ps at FF; flat +16.74 ps | lane +12.0 ps, top +11.7 ps at FF; flat +11.74 ps | 43-46 |
+| worst clock net at SS and FF | 100 ps (margin 95 ps) | top 76.3 ps SS, 63.2 ps FF | top 69.7 ps SS, 57.6 ps FF; lane 67.2, 52.6 ps | A's tree; same figures | 43-46 |
+| clock pins at TT, spare flops included | 60 ps (margin 57 ps) | top 44.5 ps, gates 42.8 ps; lane 53.8 ps | top 45.2 ps, gates 37.4 ps; lane 53.9 ps, gates 45.0 ps | A's tree | 43-46 |
+| top clock insertion at SS | | `clk` 653 ps, `axi_clk` 654 ps, skew 84 ps | `clk` 629 ps, `axi_clk` 642 ps, skew 80 ps, port skew 30.2 ps | A's tree | 44 |
+| lane clock insertion at SS | | 215.0 ps, skew 47.7 ps | 216.8 ps, skew 35.0 ps | A's tree | 43 |
+| spares | clusters within 20 um of every logic cell, at least 1% of cell area | none | lane 31 clusters, 1.11%, worst 18.12 um; top 86, 3.99%, worst 18.04 um | same spares, none moved or used | 43-46 |
+| lane placed utilization | 53% | 52.4% | 53.0% (52.4% without spares) | | 43 |
+| ECO size | at most 3% | lane 0.009%, top 0.036% | | lane 0 of 33,778 (B equals A), top 2 resized and 1 moved of 24,352 (0.012%), no spare | 45, 46 |
+| SLVT share, hold buffers | 28%, 8% | lane 8.87%, 2.85%; top 0.12%, 4.41% | lane 8.70%, 2.95%; top 0.05%, 2.89% | lane 8.70%, 2.95%; top 0.05%, 2.89% | 43-46 |
+| power, sign-off workload | | lane 39.85 mW, top 322.92 mW | lane 40.00 mW, top 324.24 mW | lane 40.00 mW, top 324.24 mW | 43-46 |
+| static IR drop, top | 2.0% | 1.35% | 1.35% | | 44 |
+| DRC | no marker | 0 | 0 on sign-off's draw | 0 on sign-off's draw and four further draws at each level: lane 95 of 196 windows, top 1,068 of 1,952 | 43-46 |
+
+The lane's placed utilization is 53.0% with the spares and 52.4% without
+them (release 1.2), against the specification's 53%. The spare check
+(`flow/spares/spare_check.py`, `make spares-lane spares-top spares-lane-b
+spares-top-b`) reads each routed DEF and fails on a missing or moved spare,
+a cluster that is not full, an input not on its cluster's tie cells, a
+connected output, a logic cell more than 20 um from a full cluster or a
+spare area under 1%. Its test runs in CI on the placed lane, and the scan
+and floorplan checks fail a spare flop whose output drives logic.
+`make frozen-1200` holds both levels of both revisions to release 1.2's
+die area and pins byte for byte and to its macros, lane placements and
+power grid, and the 1.1 GHz grade, rebuilt with the new flow, gives
+release 1.1's three DEFs by SHA-256.
+
+A later logic fix starts from each revision's own routed database of
+release 1.3 and takes its cells from the spares (see the record, Start of
+a later metal fix). `make handoff` was run on the release run's databases: 36 files, 647 MB, and the manifest checks.
+
+### Open in release 1.3
+
+- `pte_lane_b` and `pte_top_b` end `SIGNOFF OPEN`, not `PASS`. Revision A's
+  lane already meets revision B's targets, so the ECO changed none of its
+  cells and B's DEF equals A's, and sign-off's frozen check then stops
+  (`frozen.start is the final layout itself`) and its 3% goal has no
+  figures. Both are 'tool:' rows of `signoff/pending`. The top's `levels`
+  check takes only a lane run that says PASS, so it leaves `pte_top_b` open
+  with it; every other check of both passed. The project's frozen geometry
+  check, the spare check of B against A and the ECO report stand in.
+- DRC is sampled: no draw checked the other 101 of the lane's windows or
+  884 of the top's.
+- The top's channels and the gap between lanes 5 and 6 hold no logic after
+  placement and get no cluster; the spare check would fail a cell that
+  later lands more than 20 um from one.
+- Sign-off's electrical check still does not hold the clock trees' pins to
+  the 100 ps clock limit; the layout metrics judge it (69.7 ps at SS on the
+  top), and the `clock_net_slew_ps` row stays.
+- Mutant survivors as listed in `signoff/pending`.
+
+Release 1.2 stays buildable from its commit, 43b3de3, and `make release-1200`
+builds it beside the current release.
+
+
 ## Release 1.2: the 1.0 GHz block with the top's clock tree corrected
 
-Release 1.2 replaces release 1.0 for the 1.0 GHz block in revisions A and B.
+Release 1.3 replaces release 1.2. Release 1.2 replaced release 1.0 for the
+1.0 GHz block in revisions A and B.
 It keeps release 1.0's RTL, testbench, locked limits and lane, and at the top
 the outline, pins and pin order, lane placements, macros, power grid, bump
 feed points and the placement before the clock tree. The top's `clk` and
