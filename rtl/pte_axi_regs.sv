@@ -3,6 +3,7 @@ module pte_axi_regs
 (
   input  logic                              axi_clk,
   input  logic                              axi_rst_n,
+  input  logic                              axi_rst_next_n,
   input  logic                              scan_en,
 
   input  logic [11:0]                       s_axi_awaddr,
@@ -87,9 +88,9 @@ module pte_axi_regs
     return POSE_FIELDS;
   endfunction
 
-  // handshake
+  // handshake, closed from the edge at which the reset asserts, so an access taken at that edge is acted on
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_rst_n || !axi_rst_next_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -142,7 +143,8 @@ module pte_axi_regs
 
   // control commands
   assign command = s_axi_wdata[3:0];
-  assign refused_in_reset = core_reset_seen && command[2:0] != 3'b000;
+  // the core reset itself refuses commands, because core_reset_seen lags it by up to a cycle
+  assign refused_in_reset = (!core_rst_n || core_reset_seen) && command[2:0] != 3'b000;
   assign refused_start = command[0] && start_queued;
   assign refused_load = (command[1] || command[2]) && (core_busy_seen || start_queued);
   assign command_refused = write_word == A_CONTROL && (refused_in_reset || refused_start || refused_load);

@@ -3,6 +3,7 @@ module pte_fill_bcast
 (
   input  logic          clk,
   input  logic          core_rst_n,
+  input  logic          core_rst_next_n,
   input  logic          scan_en,
 
   input  logic          fill_valid,
@@ -43,12 +44,18 @@ module pte_fill_bcast
 
   // fill port and tile position
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_rst_next_n) begin
       fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= !port_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       row <= 7'd0;
       beat <= 6'd0;
     end else begin
-      fill_ready <= !port_hold;
       if (fill_restart) begin
         row <= 7'd0;
         beat <= 6'd0;

@@ -26,6 +26,8 @@ module pte_lane
 
   // broadcast receiver
   logic              bank_write;
+  logic              bank_read;
+  logic              bank_merge;
   logic              bank_parity;
   logic [7:0]        bank_address;
   logic [127:0]      even_word;
@@ -53,6 +55,8 @@ module pte_lane
     .bc_beat(bc_beat),
     .bc_data(bc_data),
     .bank_write(bank_write),
+    .bank_read(bank_read),
+    .bank_merge(bank_merge),
     .bank_parity(bank_parity),
     .bank_address(bank_address),
     .even_word(even_word),
@@ -191,6 +195,8 @@ module pte_lane
     .rst_n(rst_n),
     .scan_en(scan_en),
     .bank_write(bank_write),
+    .bank_read(bank_read),
+    .bank_merge(bank_merge),
     .bank_parity(bank_parity),
     .bank_address(bank_address),
     .even_word(even_word),

@@ -11,6 +11,8 @@ module pte_lane_rx
   input  logic [5:0]        bc_beat,
   input  logic [127:0]      bc_data,
   output logic              bank_write,
+  output logic              bank_read,
+  output logic              bank_merge,
   output logic              bank_parity,
   output logic [7:0]        bank_address,
   output logic [127:0]      even_word,
@@ -40,10 +42,17 @@ module pte_lane_rx
   assign fill_odd = bc_valid && bc_kind == BC_FILL && in_band && bc_beat[0];
 
   // beat pairing
+  logic         fill_beat;
+  logic         other_beat;
+  logic         even_waiting;
   logic         even_clk;
   logic         odd_clk;
+  logic         address_clk;
   logic [127:0] even_beat;
   logic [127:0] odd_beat;
+
+  assign fill_beat = fill_even || fill_odd;
+  assign other_beat = bc_valid && bc_kind != BC_FILL;
 
   pte_clock_gate u_even_gate (
     .clk(clk),
@@ -59,21 +68,39 @@ module pte_lane_rx
     .gclk(odd_clk)
   );
 
+  pte_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(fill_beat),
+    .test_enable(scan_en),
+    .gclk(address_clk)
+  );
+
   always_ff @(posedge even_clk) begin
     even_beat <= bc_data;
   end
 
   always_ff @(posedge odd_clk) begin
     odd_beat <= bc_data;
+  end
+
+  always_ff @(posedge address_clk) begin
     bank_address <= {band_row[3:1], bc_beat[5:1]};
     bank_parity <= band_row[0];
   end
 
+  // an even beat whose odd partner has not come when another kind of beat arrives is written alone: the
+  // pair's words are read and written back with the odd half kept, because the banks have no write mask
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_write <= 1'b0;
+      bank_read <= 1'b0;
+      bank_merge <= 1'b0;
+      even_waiting <= 1'b0;
     end else begin
       bank_write <= fill_odd;
+      bank_read <= even_waiting && other_beat;
+      bank_merge <= bank_read && !fill_odd;
+      even_waiting <= fill_even || (even_waiting && !fill_odd && !other_beat);
     end
   end
 
@@ -134,7 +161,7 @@ module pte_lane_rx
       clear <= 1'b0;
     end else begin
       start <= bc_valid && bc_kind == BC_START;
-      clear <= bc_valid && bc_kind == BC_CLEAR;
+      clear <= bc_valid && bc_kind == BC_CLEAR && !bc_beat[0];
     end
   end
 

@@ -3,6 +3,7 @@ module pte_point_dist
 (
   input  logic                      clk,
   input  logic                      core_rst_n,
+  input  logic                      core_rst_next_n,
   input  logic                      scan_en,
 
   input  logic                      point_valid,
@@ -32,11 +33,17 @@ module pte_point_dist
 
   // port register
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_rst_next_n) begin
       point_ready <= 1'b0;
-      taken_valid <= 1'b0;
     end else begin
       point_ready <= !port_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
       taken_valid <= point_fire;
     end
   end

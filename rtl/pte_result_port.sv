@@ -3,6 +3,7 @@ module pte_result_port
 (
   input  logic                              clk,
   input  logic                              core_rst_n,
+  input  logic                              core_rst_next_n,
   input  logic                              scan_en,
 
   input  logic                              sum_valid,
@@ -63,7 +64,7 @@ module pte_result_port
   assign push = south_valid && !from_south;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_rst_next_n) begin
       result_valid <= 1'b0;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;

@@ -3,6 +3,8 @@ module pte_sampler (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               bank_write,
+  input  logic               bank_read,
+  input  logic               bank_merge,
   input  logic               bank_parity,
   input  logic [7:0]         bank_address,
   input  logic [127:0]       even_word,
@@ -64,18 +66,26 @@ module pte_sampler (
   logic [3:0][127:0] read_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic enable;
-    logic write;
+    logic         enable;
+    logic         write;
+    logic         fill_access;
+    logic [127:0] word;
+    logic [127:0] write_data;
 
-    assign write = bank_write && bank_parity == 1'(b / 2);
-    assign enable = write || read;
+    assign fill_access = (bank_write || bank_read || bank_merge) && bank_parity == 1'(b / 2);
+    assign write = (bank_write || bank_merge) && bank_parity == 1'(b / 2);
+    assign enable = fill_access || read;
+
+    // a merge keeps the odd beat's half that the read before it returned
+    assign word = b % 2 == 0 ? even_word : odd_word;
+    assign write_data = {bank_merge ? read_data[b][127:64] : word[127:64], word[63:0]};
 
     pte_sram_256x128 u_sram (
       .clk(clk),
       .enable(enable),
       .write(write),
-      .address(write ? bank_address : read_address[b]),
-      .write_data(b % 2 == 0 ? even_word : odd_word),
+      .address(fill_access ? bank_address : read_address[b]),
+      .write_data(write_data),
       .read_data(read_data[b])
     );
   end

@@ -55,6 +55,7 @@ module pte_sequencer
   logic        credit_returned;
   logic        clear_copy;
   logic        restart_copy;
+  logic        points_clear;
   logic        axi_reset_held;
   logic        commands_masked;
   logic        start_event;
@@ -119,7 +120,7 @@ module pte_sequencer
     take = 1'b0;
     case (state)
       IDLE: begin
-        if (clear_event) begin
+        if (clear_event || restart_event) begin
           state_next = FLUSH;
         end else if (start_waiting) begin
           take = 1'b1;
@@ -162,7 +163,8 @@ module pte_sequencer
 
   // the fill and point ports also wait for every credit to return, so they never open while words of the
   // last drain are still on their way out
-  assign port_hold = state_next != IDLE || pending_next || credit_next != CREDITS;
+  // they stay closed a cycle after the clear beat, which leaves the lanes time to write an unpaired even beat
+  assign port_hold = state_next != IDLE || state == CLEAR || pending_next || credit_next != CREDITS;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -194,6 +196,7 @@ module pte_sequencer
     beat_data_next = '0;
     if (state == CLEAR) begin
       beat_kind_next = BC_CLEAR;
+      beat_index_next = {5'd0, !points_clear};
     end
     if (state == POSE) begin
       beat_kind_next = BC_POSE;
@@ -210,13 +213,22 @@ module pte_sequencer
     end
   end
 
+  // a restart alone sends the clear beat with beat index 1, which empties no point store
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      points_clear <= 1'b0;
+    end else if (state == IDLE) begin
+      points_clear <= clear_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beat_valid <= 1'b0;
       clear_points <= 1'b0;
     end else begin
       beat_valid <= beat_next;
-      clear_points <= state_next == CLEAR;
+      clear_points <= state_next == CLEAR && points_clear;
     end
   end
 

@@ -40,9 +40,11 @@ module pte_top
 
   logic                           core_sync_n;
   logic                           core_reset_n;
+  logic                           core_reset_next_n;
   logic                           core_reset_last_n;
   logic                           axi_sync_n;
   logic                           axi_reset_n;
+  logic                           axi_reset_next_n;
   logic                           axi_reset_last_n;
 
   logic                           start_toggle;
@@ -112,20 +114,25 @@ module pte_top
   );
 
   // reset distribution, a reset that has just asserted is held for a second cycle
+  // the ports' handshake registers also take the next value, so that no port is ready in the first cycle of a reset
+  assign core_reset_next_n = core_sync_n && (core_reset_n || !core_reset_last_n);
+  assign axi_reset_next_n = axi_sync_n && (axi_reset_n || !axi_reset_last_n);
+
   always_ff @(posedge clk) begin
     core_reset_last_n <= core_reset_n;
-    core_reset_n <= core_sync_n && (core_reset_n || !core_reset_last_n);
+    core_reset_n <= core_reset_next_n;
   end
 
   always_ff @(posedge axi_clk) begin
     axi_reset_last_n <= axi_reset_n;
-    axi_reset_n <= axi_sync_n && (axi_reset_n || !axi_reset_last_n);
+    axi_reset_n <= axi_reset_next_n;
   end
 
   // register slave
   pte_axi_regs u_axi_regs (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_reset_n),
+    .axi_rst_next_n(axi_reset_next_n),
     .scan_en(scan_en),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
@@ -189,6 +196,7 @@ module pte_top
   pte_fill_bcast u_fill_bcast (
     .clk(clk),
     .core_rst_n(core_reset_n),
+    .core_rst_next_n(core_reset_next_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
@@ -211,6 +219,7 @@ module pte_top
   pte_point_dist u_point_dist (
     .clk(clk),
     .core_rst_n(core_reset_n),
+    .core_rst_next_n(core_reset_next_n),
     .scan_en(scan_en),
     .point_valid(point_valid),
     .point_ready(point_ready),
@@ -524,6 +533,7 @@ module pte_top
   pte_result_port u_result_port (
     .clk(clk),
     .core_rst_n(core_reset_n),
+    .core_rst_next_n(core_reset_next_n),
     .scan_en(scan_en),
     .sum_valid(sum_valid),
     .sum(sum),
