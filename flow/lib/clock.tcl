@@ -515,7 +515,9 @@ proc size_clock_drivers {buffers target rounds parasitics {split_strongest 0}} {
           -location [list [microns $x] [microns $y]] -buffer_name gate_drive -net_name gate_driven
         incr buffered
       } elseif {$strongest} {
-        split_clock_net $inst $output "r${round}_$split"
+        if {![split_clock_net $inst $output "r${round}_$split"]} {
+          continue
+        }
         incr split
       } else {
         replace_cell [$inst getName] [lindex $buffers [expr {$index + 1}]]
@@ -534,7 +536,8 @@ proc size_clock_drivers {buffers target rounds parasitics {split_strongest 0}} {
 
 # A net that the strongest buffer still drives over the target has its loads split in two by
 # location, the second half on a copy of the buffer fed from the same net, so that the branch keeps
-# its depth and each half carries about half the wire.
+# its depth and each half carries about half the wire. The copy is one more load on the net above,
+# which can then go over the target in the next round, so the rounds must cover the tree's depth.
 proc split_clock_net {driver output suffix} {
   set loads {}
   foreach term [[$output getNet] getITerms] {
@@ -543,7 +546,7 @@ proc split_clock_net {driver output suffix} {
     }
   }
   if {[llength $loads] < 2} {
-    return
+    return 0
   }
   set input NULL
   foreach term [$driver getITerms] {
@@ -562,6 +565,7 @@ proc split_clock_net {driver output suffix} {
   }
   puts [format "clock split: %s, %d loads on %s, into %d and %d" [[$output getNet] getName] [llength $loads] \
     [[$driver getMaster] getName] [llength [lindex $groups 0]] [llength [lindex $groups 1]]]
+  return 1
 }
 
 # registers in groups of at most count, by halving the longer side of their bounding box

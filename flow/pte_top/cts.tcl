@@ -8,8 +8,9 @@ set timing_corners {SS FF}
 restore_stage 3_place $::env(FLOW_SDC) $timing_corners
 unset_dont_use [get_lib_cells $hold_cells]
 
-# The platform's clock wire values are those of M2, far above the M5 that the tree is routed on.
-set_wire_rc -clock -layer M5
+# The platform's clock wire values are those of M2, far above the M6 and M7 that the tree is routed
+# on (clock_layers), so the tree is estimated on those two.
+set_wire_rc -clock -layers {M6 M7}
 
 # clock tree
 # The lanes' clock pins are sinks whose views carry the lane's own insertion delay, which the
@@ -69,7 +70,7 @@ if {$repair_held_last} {
   repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
 }
 if {$clock_slew_target > 0} {
-  size_clock_drivers $clock_buffers $clock_slew_target 4 -placement $clock_split_strongest
+  size_clock_drivers $clock_buffers $clock_slew_target $clock_sizing_rounds -placement $clock_split_strongest
 }
 join_regions
 detailed_placement

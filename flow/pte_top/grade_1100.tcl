@@ -54,3 +54,4 @@ set repair_held_last 0
 # The grade's layouts stay those of its release, which had no spares and no split of clock nets.
 set spare_cells 0
 set clock_split_strongest 0
+set clock_sizing_rounds 4

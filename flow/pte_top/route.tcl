@@ -36,7 +36,7 @@ join_regions $region_reach
 detailed_placement
 repair_design -slew_margin $slew_margin
 if {$clock_slew_target > 0} {
-  size_clock_drivers $clock_buffers $clock_slew_target 4 -global_routing $clock_split_strongest
+  size_clock_drivers $clock_buffers $clock_slew_target $clock_sizing_rounds -global_routing $clock_split_strongest
 }
 join_regions
 detailed_placement
@@ -50,7 +50,7 @@ if {$repair_held_last} {
   global_route -start_incremental
   repair_held_nets [list $scan_enable_port test_mode] $::env(FLOW_SDC) $slew_margin
   if {$clock_slew_target > 0} {
-    size_clock_drivers $clock_buffers $clock_slew_target 4 -global_routing $clock_split_strongest
+    size_clock_drivers $clock_buffers $clock_slew_target $clock_sizing_rounds -global_routing $clock_split_strongest
   }
   join_regions
   detailed_placement

@@ -102,6 +102,9 @@ set clock_slew_target 70
 # 77 ps at global route and 113 ps on the routed top. A net that the strongest buffer drives over
 # the target is split in two.
 set clock_split_strongest 1
+# Each split puts one more load on the net above, so the sizing runs a round for each level of the
+# tree. With four rounds the splits of one run climbed four levels and left a trunk net at 165 ps.
+set clock_sizing_rounds 10
 # A leaf of 32 registers on a BUFx8 reads at most 48 ps at TT, and the grade's leaf of 64 on one
 # BUFx12, which no stronger buffer can relieve, 60 ps. Larger leaves are split.
 set leaf_register_limit 32
