@@ -2,7 +2,8 @@ module pte_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic synced_rst_n
 );
 
   logic stage1_n;
@@ -16,5 +17,6 @@ module pte_reset_sync (
 
   // test bypass
   assign sync_rst_n = test_mode ? rst_n : stage2_n;
+  assign synced_rst_n = stage2_n;
 
 endmodule

@@ -39,10 +39,12 @@ module pte_top
 );
 
   logic                           core_sync_n;
+  logic                           core_synced_n;
   logic                           core_reset_n;
   logic                           core_reset_next_n;
   logic                           core_reset_last_n;
   logic                           axi_sync_n;
+  logic                           axi_synced_n;
   logic                           axi_reset_n;
   logic                           axi_reset_next_n;
   logic                           axi_reset_last_n;
@@ -103,30 +105,34 @@ module pte_top
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(core_sync_n)
+    .sync_rst_n(core_sync_n),
+    .synced_rst_n(core_synced_n)
   );
 
   pte_reset_sync u_axi_reset_sync (
     .clk(axi_clk),
     .rst_n(axi_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(axi_sync_n)
+    .sync_rst_n(axi_sync_n),
+    .synced_rst_n(axi_synced_n)
   );
 
   // reset distribution, a reset that has just asserted is held for a second cycle
-  // the ports' handshake registers also take the next value, so that no port is ready in the first cycle of a reset
-  assign core_reset_next_n = core_sync_n && (core_reset_n || !core_reset_last_n);
-  assign axi_reset_next_n = axi_sync_n && (axi_reset_n || !axi_reset_last_n);
-
   always_ff @(posedge clk) begin
     core_reset_last_n <= core_reset_n;
-    core_reset_n <= core_reset_next_n;
+    core_reset_n <= core_sync_n && (core_reset_n || !core_reset_last_n);
   end
 
   always_ff @(posedge axi_clk) begin
     axi_reset_last_n <= axi_reset_n;
-    axi_reset_n <= axi_reset_next_n;
+    axi_reset_n <= axi_sync_n && (axi_reset_n || !axi_reset_last_n);
   end
+
+  // The ports' handshake registers also take the distributed reset's next value, so that no port is
+  // ready in the first cycle of a reset. It is formed without the test bypass, because through the
+  // bypass the reset pins would reach every port register in one cycle while the chains shift.
+  assign core_reset_next_n = core_synced_n && (core_reset_n || !core_reset_last_n);
+  assign axi_reset_next_n = axi_synced_n && (axi_reset_n || !axi_reset_last_n);
 
   // register slave
   pte_axi_regs u_axi_regs (
