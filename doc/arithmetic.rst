@@ -89,7 +89,9 @@ and one Newton-Raphson step on the normalized depth::
     r       = (T(i) * e) >> 15                                  u Q1.16, about 2^16 / m
 
 ``T(i)`` is ``2^24 / (257 + 2i)`` rounded to nearest, the reciprocal of the
-midpoint of the table interval. The relative error of ``r`` is below ``2^-14``. Projected coordinates and inverse depth::
+midpoint of the table interval. The relative error of ``r`` is below
+6.2 x 10^-5 (6.17 x 10^-5 at m = 63,202). Projected coordinates and inverse
+depth::
 
     xn      = rnd(q_x * r, n + 4)     sat to s16, flag ox       s Q3.12
     yn      = rnd(q_y * r, n + 4)     sat to s16, flag oy       s Q3.12

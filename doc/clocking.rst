@@ -205,6 +205,12 @@ Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``axi_rst_n`` for ``axi_clk``. Each is sampled by a two-flop synchronizer in
 its own domain (``pte_reset_sync``) and then drives synchronous resets
 through a registered distribution that holds reset for at least two cycles.
+The ports' handshake registers (the AXI ready and valid outputs,
+``fill_ready``, ``point_ready`` and ``result_valid``) are also reset from the
+distribution register's next value, so each port is closed from the first
+cycle of its domain's reset. That value is formed from the synchronizer's
+second stage, before the test bypass, so the reset pins never reach the port
+registers in one cycle.
 No flop outside the synchronizers has an asynchronous reset, because ASAP7
 has no scan flop with one. In test mode the raw reset pin replaces each
 synchronizer output. A clock gate in front of registers that have a reset is
@@ -217,8 +223,9 @@ core's toggles, so a reset never creates or repeats a command. The outcome
 of each reset alone is given in :doc:`interface`.
 
 The lanes receive the top's distributed core reset on their ``rst_n`` port
-through a register in the spine, so they leave reset together with the
-sequencer.
+through two registers, one in the column stage and one in the lane bank, so
+they enter and leave reset two cycles after the sequencer. They are out of
+reset before the first fill or point beat can reach them.
 
 Modes
 -----

@@ -41,8 +41,8 @@ in either order. At power-up:
 #. Each reset stays low for at least two cycles of its clock once the clock
    runs.
 #. The resets are released in either order.
-#. The host reads CONTROL until CORE_RESET is 0 before it writes bits 0 to 2
-   of CONTROL, which are answered with SLVERR until then.
+#. The host reads STATUS until CORE_RESET (bit 2) is 0 before it writes bits
+   0 to 2 of CONTROL, which are answered with SLVERR until then.
 
 The constraints bound the route from each reset pin to its synchronizer to
 1 ns and give the pins no hold requirement. While ``test_mode`` is 1 the

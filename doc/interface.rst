@@ -102,9 +102,9 @@ Address   Name             Access Content
 0x0AC     T2               RW
 ========= ================ ====== ===============================================
 
-The parameter and pose registers (0x040 to 0x0AC) are the pose shadow. They
-read back what was written, bits above the field read 0, and their reset
-value is 0 except R00, R11 and R22, which reset to 0x4000 (1.0).
+Bits that the tables do not name read 0. The parameter and pose registers
+(0x040 to 0x0AC) are the pose shadow. They read back what was written, and
+their reset value is 0 except R00, R11 and R22, which reset to 0x4000 (1.0).
 
 CONTROL bits, acted on when 1:
 
@@ -116,6 +116,8 @@ Bit Name           Action
 2   FILL_RESTART   set the fill position to row 0, beat 0
 3   CLEAR_STATUS   clear START_CANCELLED
 === ============== ==================================================================
+
+Bits 31:4 are ignored.
 
 STATUS bits:
 
@@ -139,7 +141,8 @@ Commands
 
 A write to CONTROL is answered with SLVERR, and none of its bits acts, when
 
-* CORE_RESET is 1 and any of bits 0 to 2 is set,
+* any of bits 0 to 2 is set while the clk domain is in reset or CORE_RESET
+  is 1,
 * START is set and START_QUEUED is 1,
 * CLEAR_POINTS or FILL_RESTART is set and BUSY or START_QUEUED is 1.
 
@@ -150,8 +153,11 @@ START takes a snapshot of the pose shadow when it is accepted. A register
 write whose response comes after the START write's response cannot change
 the iteration that it queued, so the host may write the next pose while an
 iteration runs and one more is queued. One start can be queued behind a
-running iteration. It begins when the running iteration has issued its 29th
-word from the lanes, and from idle it begins at once.
+running iteration. It begins when the sequencer issues the drain read of the
+running iteration's 29th word. With ``result_ready`` held high that is nine
+cycles before the word reaches ``result_data``, and a queued iteration on a
+full tile ends 5,199 cycles after the one before it. From idle a start begins
+at once.
 
 Iteration
 ---------
@@ -167,12 +173,15 @@ Fill and point transfers
 ------------------------
 
 A transfer takes place in each ``clk`` cycle in which valid and ready are
-both 1. ``fill_ready`` and ``point_ready`` are 0 while the clk domain is in
-reset, while a start is queued, and from the core cycle after the one that
-takes a start until the iteration's 29th word has been transferred on the
-result port. The beats accepted up to the start belong to the tile and point
-stores that the iteration uses. Data
-offered while they are 0 waits; nothing is dropped.
+both 1. Valid may fall again before the transfer. ``fill_ready`` and
+``point_ready`` are 0 while the clk domain is in reset, while a start is
+queued, and from the core cycle after the one that takes a start until the
+third ``clk`` edge after the one that transfers the iteration's 29th word on
+the result port. The beats accepted up to the start belong to the tile and
+point stores that the iteration uses. From idle, the core takes a START alone
+at the first ``clk`` edge after the write's handshake, so a beat transferred
+at that edge belongs to the iteration. Data offered while the ports are not
+ready waits, and nothing is dropped.
 
 The tile is loaded in row-major order: 64 beats a row, beat ``b`` of row
 ``r`` holding columns ``4b`` to ``4b + 3``. The fill position counts accepted
@@ -182,8 +191,9 @@ any order. A fill beat taken in the cycle in which FILL_RESTART reaches the
 core is written at its old position, and the position then returns to 0.
 Points sent around a CLEAR_POINTS write may land before or after the clear,
 so the host must wait for the write's response before sending the new
-points. The fill and point ports are not ready for about three cycles while
-a clear or restart is carried out.
+points. A clear or a restart closes the fill and point ports for three
+cycles. A beat can still be transferred at the first ``clk`` edge after the
+write's handshake, and the next at the fifth.
 
 A point is appended to the store of the lane named by ``point_lane``. A point
 for a lane that already holds 512 is accepted and discarded: that lane's
@@ -204,7 +214,9 @@ Resets
 
 Each reset input is synchronized in its own domain. A reset takes effect
 at most four cycles of its clock after the pin falls, and lasts until
-three cycles after the pin rises.
+three cycles after the pin rises. The first transfer after a reset can take
+place at the fifth edge of its clock after the pin rises (fill and point
+beats after ``rst_n``, AXI handshakes after ``axi_rst_n``).
 
 Reset of the clk domain alone (``rst_n``):
 
@@ -214,10 +226,14 @@ Reset of the clk domain alone (``rst_n``):
   POINT_OVERFLOW is cleared,
 * ``fill_ready``, ``point_ready`` and ``result_valid`` are 0 from the first
   cycle of the reset until it ends,
-* CONTROL writes with bits 0 to 2 are answered with SLVERR while CORE_RESET
-  is 1, and CORE_RESET falls one ``axi_clk`` cycle after the core leaves reset,
-  so the host waits for it to read 0. Other register accesses proceed as
-  usual, and the pose shadow is kept,
+* CONTROL writes with any of bits 0 to 2 are answered with SLVERR when their
+  handshake completes after the edge at which the reset takes effect, even
+  before CORE_RESET reads 1, and until CORE_RESET reads 0 again. A START
+  taken at that edge is cancelled like a queued one, so a START that meets
+  the fall of ``rst_n`` is either cancelled or refused. CORE_RESET falls
+  one ``axi_clk`` cycle after the core leaves reset, so the host waits for it
+  to read 0. Other register accesses proceed as usual, and the pose shadow is
+  kept,
 * BUSY and START_QUEUED read 0, and ITERATIONS is cleared,
 * words of a finished iteration still waiting in the result buffer are lost
   without a status bit, so a host that resets the core must count the words
@@ -227,12 +243,13 @@ Reset of the clk domain alone (``rst_n``):
 
 Reset of the axi_clk domain alone (``axi_rst_n``):
 
-* the register slave holds ``awready``, ``wready``, ``arready``, ``bvalid`` and
-  ``rvalid`` at 0, drops
-  any access in progress, and returns the pose shadow to its reset values.
-  A START taken in the cycle in which the reset takes effect is acted on,
-  but its response is lost,
-* START_CANCELLED is cleared,
+* the register slave holds ``awready``, ``wready``, ``arready``, ``bvalid``
+  and ``rvalid`` at 0 from the cycle in which the reset takes effect, so no
+  handshake completes after that edge. It drops any access in progress and
+  returns the pose shadow to its reset values. A START whose handshake
+  completes at that edge is acted on, but its response is lost,
+* START_CANCELLED is cleared, and a cancellation by ``rst_n`` while this
+  reset lasts is not recorded,
 * an iteration already queued or running is not changed: it runs with its
   snapshot and sends its 29 words,
 * fill, point and result transfers proceed as usual.

@@ -51,16 +51,18 @@ clk                in
 rst_n              in    synchronous reset from the top, active low
 lane_id[2:0]       in    tied at the top; the band's first row is 15 * lane_id
 bc_valid           in    broadcast beat
-bc_kind[1:0]       in    0 fill, 1 pose, 2 start, 3 clear points
+bc_kind[1:0]       in    0 fill, 1 pose, 2 start, 3 clear
 bc_row[6:0]        in    fill: tile row 0 .. 120
-bc_beat[5:0]       in    fill: beat in the row 0 .. 63; pose: beat 0 .. 2
+bc_beat[5:0]       in    fill: beat in the row 0 .. 63; pose: beat 0 .. 2;
+                         clear: 0 clears the points, 1 clears nothing
 bc_data[127:0]     in    fill: four pixels; pose: eight 16-bit fields
 pt_valid           in    point write for this lane
 pt_data[63:0]      in    point word
-done               out   1 when the lane is idle and its sums are final; falls
-                         within 4 cycles of a start beat
+done               out   1 when the lane is idle and its sums are final, and
+                         after reset; falls within 4 cycles of a start beat
 dr_valid           in    drain read
-dr_index[4:0]      in    result word 0 .. 28
+dr_index[4:0]      in    result word 0 .. 28, read in any order, any number
+                         of times
 dr_data[47:0]      out   the word, registered, one cycle after dr_valid
 scan_en            in
 test_mode          in
@@ -82,8 +84,19 @@ at address ``((lrow >> 1) << 5) | k``, written in the cycle after the odd beat.
 An odd beat with no even beat before it in the same row is written with the
 even half of the last even beat that the lane took.
 
-A pose record is three beats of kind 1, beat ``b`` holding 16-bit fields
-``8b`` to ``8b + 7`` with field ``8b + k`` in bits ``16k + 15 : 16k``:
+An even beat whose odd beat has not come when a beat of another kind (pose,
+start or clear) reaches the lane is written alone. The memories have no write
+mask, so in the cycle after that beat the lane reads the pair's two words from
+the banks of the row's parity, and in the next cycle writes them back with
+the even beat's half replaced and the odd half kept. An odd beat that comes
+later still writes the whole pair from the two beats that the receiver holds.
+The sequencer keeps the fill and point ports closed for a cycle after it
+sends a clear beat, so no fill beat reaches a lane before a waiting even beat
+is written.
+
+A pose record is three beats of kind 1, in any order, beat ``b`` holding
+16-bit fields ``8b`` to ``8b + 7`` with field ``8b + k`` in bits
+``16k + 15 : 16k``:
 
 =========== ===================================================
 Fields      Content
@@ -96,9 +109,11 @@ Fields      Content
 =========== ===================================================
 
 A start beat (kind 2) clears the sums and begins issue from point 0. A
-clear beat (kind 3) sets the point count to 0. A lane never receives fill,
-pose, point or clear beats while it runs, so the pose and parameters are
-constant while a point is in flight.
+clear beat (kind 3) with beat index 0 sets the point count to 0. The
+sequencer sends it with index 0 for CLEAR_POINTS and with index 1, which
+clears nothing, for FILL_RESTART alone. A lane never receives fill, pose,
+point or clear beats while it runs, so the pose and parameters are constant
+while a point is in flight.
 
 Point bus
 ---------
