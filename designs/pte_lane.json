@@ -60,7 +60,8 @@
       "+test=busy",
       "+test=overflow",
       "+test=posequeue",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/microarchitecture.rst",

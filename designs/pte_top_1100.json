@@ -71,7 +71,8 @@
       "+test=busy",
       "+test=overflow",
       "+test=posequeue",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/interface.rst",

@@ -870,7 +870,177 @@ def check_maxsum(results):
           % (largest, largest / float(1 << 47), over))
 
 
-CASES = ("workload", "complement", "small", "edges", "maxsum")
+# partial fills
+
+# beat counts of the partial fills, in the order of partial_steps below
+# every count is odd, so each fill ends on an even beat whose odd partner never comes
+PARTIAL_FILLS = (91, 2891, 6441, 4289, 7061)
+
+
+def partial_steps(fills):
+    """The fill steps ahead of each START, as (tile, first beat, beat count) or None for FILL_RESTART."""
+    first, second, restart, third, fourth = fills
+    tile_a, tile_b, tile_c = 0, 1, 2
+    whole = pm.TILE_FILL_BEATS
+    return [
+        [(tile_a, 0, whole), None, (tile_b, 0, first)],
+        [(tile_a, first, whole - first), (tile_b, 0, second)],
+        [(tile_b, second, restart - second), None, (tile_c, 0, third)],
+        [(tile_c, third, fourth - third), None, (tile_a, 0, whole)],
+    ]
+
+
+def composite_tiles(tiles, steps):
+    """The tile that each START uses, every accepted beat written at its own position."""
+    beats = [list(pm.tile_beats(tile)) for tile in tiles]
+    memory = [0] * pm.TILE_FILL_BEATS
+    position = 0
+    composites = []
+    for iteration in steps:
+        for step in iteration:
+            if step is None:
+                position = 0
+                continue
+            tile, first, count = step
+            for beat in range(first, first + count):
+                memory[position] = beats[tile][beat]
+                position = (position + 1) % pm.TILE_FILL_BEATS
+        composites.append(pm.beats_to_tiles(memory)[0])
+    return composites
+
+
+class OddBeatEngine(pm.Engine):
+    """A lane that writes a bank word only on an odd beat and drops an unpaired even beat."""
+
+    def flush_even_beats(self):
+        pass
+
+
+def stepped_results(engine, tiles, points, pose_fields, steps):
+    """The same steps beat by beat through an engine's own beat pairing."""
+    beats = [list(pm.tile_beats(tile)) for tile in tiles]
+    for lane, word in points:
+        engine.push_point(lane, word)
+    results = []
+    for iteration in steps:
+        for step in iteration:
+            if step is None:
+                engine.fill_restart()
+                continue
+            tile, first, count = step
+            for beat in range(first, first + count):
+                engine.fill_beat(beats[tile][beat])
+        results.append(engine.start(pose_fields))
+    return results
+
+
+def footprint_pixels(t):
+    """Tile pixels that a valid point's bilinear sample weighs, as (row, column)."""
+    pixels = set()
+    for drow, weight_y in ((0, 16 - t["ay"]), (1, t["ay"])):
+        for dcol, weight_x in ((0, 16 - t["ax"]), (1, t["ax"])):
+            if weight_x and weight_y:
+                pixels.add((t["row"] + drow, t["col"] + dcol))
+    return pixels
+
+
+def partial_points(tile, pose, targets):
+    """Points whose samples weigh every pixel of each target beat, in every lane whose band holds it."""
+    rng = random.Random(4127)
+    solver = PointSolver(tile, pose)
+    points = []
+    for row, beat in targets:
+        first_col = 4 * beat
+        for lane in range(pm.LANES):
+            lrow = row - pm.BAND_STEP * lane
+            if not 0 <= lrow < pm.BAND_ROWS:
+                continue
+            places = []
+            if lrow < pm.BAND_ROWS - 1:
+                places += [(first_col, lrow, 8, 3), (first_col + 2, lrow, 8, 5)]
+            if lrow > 0:
+                places += [(first_col + 1, lrow - 1, 4, 12)]
+                if first_col > 0:
+                    places += [(first_col - 1, lrow - 1, 12, 10)]
+                if first_col + 3 < pm.TILE_COLS - 1:
+                    places += [(first_col + 3, lrow - 1, 6, 9)]
+            covered = set()
+            for col, place_row, ax, ay in places:
+                # a focal length above 256 px skips some sub-pixel positions, so nearby ones are tried
+                for dx, dy in ((0, 0), (1, 0), (0, 1), (-1, 0), (0, -1), (1, 1), (-1, -1)):
+                    u = 16 * col + ax + dx
+                    v = 16 * (pm.BAND_STEP * lane + place_row) + ay + dy
+                    if solver.reachable(u, v):
+                        break
+                else:
+                    raise RuntimeError("no reachable position near column %d, lane %d" % (col, lane))
+                state = solver.solve(lane, solver.guess_depth(u, v, rng.uniform(0.6, 3.0)),
+                                     {"u": u, "v": v})
+                t = solver.trace(lane, *state)
+                if not t["valid"]:
+                    raise RuntimeError("partial point at column %d, lane %d is not valid" % (col, lane))
+                iref = clamp((t["is"] >> 4) + rng.randint(-12, 12), 0, INTENSITY_MAX)
+                points.append((lane, pm.pack_point(state[0], state[1], state[2], iref,
+                                                   rng.randint(16, 63))))
+                covered |= footprint_pixels(t)
+            missed = [col for col in range(first_col, first_col + 4) if (row, col) not in covered]
+            if missed:
+                raise RuntimeError("lane %d samples no pixel of row %d at columns %s" % (lane, row, missed))
+    return points
+
+
+def build_partial(tile, small_points, pose):
+    tiles = [tile, complement_tile(tile), scene_tile(SceneImage(seed=5903))]
+    steps = partial_steps(PARTIAL_FILLS)
+
+    # the even beats left without a partner: each fill's last beat, except where a whole tile follows
+    first, second, restart, third, _ = PARTIAL_FILLS
+    targets = [divmod(count - 1, pm.TILE_BEATS) for count in (first, second, restart, third)]
+    points = partial_points(tile, pose, targets) + small_points
+
+    composites = composite_tiles(tiles, steps)
+    pose_fields = pm.pack_pose(pose)
+    results = [pm.run_iteration(composite, [[word for lane_tag, word in points if lane_tag == lane]
+                                            for lane in range(pm.LANES)], pose_fields)
+               for composite in composites]
+
+    # the model's pairing must give the composites, and a lane that drops the unpaired even beat
+    # must fail the first three iterations
+    if stepped_results(pm.Engine(), tiles, points, pose_fields, steps) != results:
+        raise RuntimeError("the model's beat pairing differs from the composite tiles")
+    paired = stepped_results(OddBeatEngine(), tiles, points, pose_fields, steps)
+    for iteration in range(3):
+        if paired[iteration] == results[iteration]:
+            raise RuntimeError("partial iteration %d does not see its unpaired beat" % (iteration + 1))
+    if paired[3] != results[3]:
+        raise RuntimeError("the whole tile of partial iteration 4 differs from its composite")
+    return tiles, points, results
+
+
+def write_partial(out, tiles, points, pose, results):
+    directory = os.path.join(out, "partial")
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "tile.hex"), 32,
+              [beat for tile in tiles for beat in pm.tile_beats(tile)])
+    write_hex(os.path.join(directory, "points.hex"), 17,
+              [(lane << 64) | word for lane, word in points])
+    write_hex(os.path.join(directory, "poses.hex"), 4, pm.pack_pose(pose) * len(results))
+    write_hex(os.path.join(directory, "expect.hex"), 16,
+              [word for words in results for word in words])
+    write_hex(os.path.join(directory, "sizes.hex"), 1, [len(points), len(results), len(tiles)])
+    write_hex(os.path.join(directory, "fills.hex"), 4, PARTIAL_FILLS)
+
+
+# reset pose
+
+def reset_pose():
+    """The pose shadow after a reset of the register slave: identity rotation, every other field 0."""
+    values = {name: 0 for name in pm.POSE_FIELDS}
+    values.update(r00=1 << 14, r11=1 << 14, r22=1 << 14)
+    return values
+
+
+CASES = ("workload", "complement", "small", "edges", "maxsum", "partial", "resetpose")
 
 
 def main(argv=None):
@@ -904,6 +1074,16 @@ def main(argv=None):
         results = write_case(args.out, "maxsum", [max_tile], max_points, max_poses)
         report("maxsum", [max_tile], max_points, max_poses)
         check_maxsum(results)
+    if "partial" in args.cases or "resetpose" in args.cases:
+        small_points = build_small(tile, points, poses[0])
+    if "partial" in args.cases:
+        partial_tiles, partial_point_list, partial_results = build_partial(tile, small_points, poses[0])
+        write_partial(args.out, partial_tiles, partial_point_list, poses[0], partial_results)
+        print("partial: %d points, %d iterations on composite tiles"
+              % (len(partial_point_list), len(partial_results)))
+    if "resetpose" in args.cases:
+        write_case(args.out, "resetpose", [tile], small_points, [poses[0], reset_pose()])
+        report("resetpose", [tile], small_points, [poses[0], reset_pose()])
     return 0
 
 

@@ -166,14 +166,19 @@ class LaneImage:
         self.lane_id = lane_id
         self.banks = [[0] * BANK_WORDS for _ in range(4)]
         self.even_beat = 0
+        self.waiting = None
 
     def take_fill(self, row, beat, data):
         local_row = row - BAND_STEP * self.lane_id
         if not 0 <= local_row < BAND_ROWS:
             return
+        address = ((local_row >> 1) << 5) | (beat >> 1)
+        parity = local_row & 1
         if beat & 1 == 0:
             self.even_beat = data
+            self.waiting = (parity, address)
             return
+        self.waiting = None
 
         # pixels 0..7 are columns 8k..8k+7 of the beat pair
         pixels = [(self.even_beat >> (32 * k)) & 0xFFFFFFFF for k in range(4)]
@@ -183,10 +188,21 @@ class LaneImage:
         for slot in range(4):
             even_word |= pixels[2 * slot] << (32 * slot)
             odd_word |= pixels[2 * slot + 1] << (32 * slot)
-        address = ((local_row >> 1) << 5) | (beat >> 1)
-        parity = local_row & 1
         self.banks[2 * parity][address] = even_word
         self.banks[2 * parity + 1][address] = odd_word
+
+    def flush(self):
+        """Write an even beat whose odd beat has not come, keeping the odd beat's half of each word."""
+        if self.waiting is None:
+            return
+        parity, address = self.waiting
+        self.waiting = None
+        pixels = [(self.even_beat >> (32 * k)) & 0xFFFFFFFF for k in range(4)]
+        low = (1 << 64) - 1
+        for column in range(2):
+            half = pixels[column] | (pixels[column + 2] << 32)
+            bank = self.banks[2 * parity + column]
+            bank[address] = (bank[address] & ~low) | half
 
     def pixel(self, local_row, col):
         bank, address, slot = bank_location(local_row, col)
@@ -334,7 +350,12 @@ class Engine:
         self.fill_position = 0
         self.point_overflow = 0
 
+    def flush_even_beats(self):
+        for image in self.images:
+            image.flush()
+
     def fill_restart(self):
+        self.flush_even_beats()
         self.fill_position = 0
 
     def fill_beat(self, data):
@@ -348,6 +369,7 @@ class Engine:
             self.fill_beat(data)
 
     def clear_points(self):
+        self.flush_even_beats()
         self.points = [[] for _ in range(LANES)]
         self.point_overflow = 0
 
@@ -363,6 +385,7 @@ class Engine:
                 for lane in range(LANES)]
 
     def start(self, pose_fields):
+        self.flush_even_beats()
         return reduce_lanes(self.lane_sums(pose_fields))
 
 

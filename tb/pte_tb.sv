@@ -24,6 +24,10 @@ module pte_tb;
   // the start, the pose broadcast, the lane pipeline and the drain
   localparam int ITERATION_OVERHEAD = 104;
 
+  // the register slave's reset acts at the third axi_clk edge after the pin falls (two synchronizer flops and
+  // the distribution register), and holds until the third edge after the pin rises
+  localparam int AXI_RESET_EDGES = 3;
+
   // the fixed latency of a full tile at the interval chosen for the design
   localparam int CHOSEN_INTERVAL = 10;
   localparam int CHOSEN_ITERATION_CYCLES = 5209;
@@ -170,6 +174,7 @@ module pte_tb;
   logic [63:0] expect_words [MAX_ITERATIONS * WORDS];
   logic [47:0] lane_words [LANES * WORDS];
   int case_lane_points [LANES];
+  logic [31:0] fill_counts [5];
 
   // model of the block
   int lane_count [LANES];
@@ -205,6 +210,11 @@ module pte_tb;
   longint core_rise = NEVER;
   longint axi_fall = 0;
   longint axi_rise = NEVER;
+
+  // the same for the register reset in axi_clk edge numbers
+  longint axi_edge = 0;
+  longint axi_fall_edge = 0;
+  longint axi_rise_edge = NEVER;
 
   // the state before the first reset acts is random, so no output is judged until then
   bit core_judged = 1'b0;
@@ -267,6 +277,16 @@ module pte_tb;
 
   function automatic bit in_axi_reset(input longint edge_index);
     return edge_index >= axi_fall + 10 && edge_index <= axi_rise + 6;
+  endfunction
+
+  // no handshake may complete after the edge at which the register reset acts, until the reset ends
+  function automatic bit axi_closed(input longint axi_edge_index);
+    return axi_edge_index > axi_fall_edge + AXI_RESET_EDGES && axi_edge_index <= axi_rise_edge + AXI_RESET_EDGES;
+  endfunction
+
+  // from the fall of the pin to the end of the reset, which may come after the pin is back high
+  function automatic bit axi_reset_span(input longint axi_edge_index);
+    return axi_edge_index > axi_fall_edge && axi_edge_index <= axi_rise_edge + AXI_RESET_EDGES;
   endfunction
 
   // waits, all ending at a falling clk edge
@@ -388,9 +408,15 @@ module pte_tb;
   logic [33:0] held_read;
 
   always @(posedge axi_clk) begin
+    axi_edge <= axi_edge + 1;
     if (in_axi_reset(cycle + 1)) axi_judged = 1'b1;
 
     if (!finished && axi_judged) begin
+      if (axi_closed(axi_edge + 1) &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+        fail($sformatf("handshake at axi_clk edge %0d from the fall of axi_rst_n, in the register reset (time %0t)",
+                       axi_edge + 1 - axi_fall_edge, $time));
+
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("an AXI ready or valid output is unknown after reset");
       if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp))
@@ -402,7 +428,8 @@ module pte_tb;
           (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail($sformatf("register port active during its reset (time %0t)", $time));
 
-      if (!axi_rst_n) begin
+      // accesses taken before the reset acts may lose their responses
+      if (!axi_rst_n || axi_reset_span(axi_edge + 1)) begin
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -686,10 +713,21 @@ module pte_tb;
   endtask
 
   // resets, the pin changing at a falling clk edge
-  task automatic core_reset_assert();
+  task automatic core_reset_fall();
     rst_n = 1'b0;
     core_fall = cycle;
     core_rise = NEVER;
+  endtask
+
+  // stores and position of the core after its reset
+  function automatic void core_reset_clears();
+    fill_position = 0;
+    foreach (lane_count[lane]) lane_count[lane] = 0;
+    overflow_flag = 1'b0;
+  endfunction
+
+  task automatic core_reset_assert();
+    core_reset_fall();
     clk_wait(5);
     if (pending_source.size() != confirmed) fail("bench: core reset during a START write");
     if (confirmed > 0) cancelled_flag = 1'b1;
@@ -698,15 +736,27 @@ module pte_tb;
     pending_start.delete();
     confirmed = 0;
     head_words = 0;
-    fill_position = 0;
-    foreach (lane_count[lane]) lane_count[lane] = 0;
-    overflow_flag = 1'b0;
+    core_reset_clears();
     iterations_known = 1'b0;
   endtask
 
   task automatic core_reset_release();
     rst_n = 1'b1;
     core_rise = cycle;
+  endtask
+
+  task automatic axi_reset_fall();
+    axi_rst_n = 1'b0;
+    axi_fall = cycle;
+    axi_rise = NEVER;
+    axi_fall_edge = axi_edge;
+    axi_rise_edge = NEVER;
+  endtask
+
+  task automatic axi_reset_rise();
+    axi_rst_n = 1'b1;
+    axi_rise = cycle;
+    axi_rise_edge = axi_edge;
   endtask
 
   task automatic axi_reset_assert();
@@ -716,9 +766,7 @@ module pte_tb;
     s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
-    axi_rst_n = 1'b0;
-    axi_fall = cycle;
-    axi_rise = NEVER;
+    axi_reset_fall();
     axi_wait(5);
     reset_shadow();
     cancelled_flag = 1'b0;
@@ -727,8 +775,7 @@ module pte_tb;
 
   task automatic axi_reset_release();
     axi_wait();
-    axi_rst_n = 1'b1;
-    axi_rise = cycle;
+    axi_reset_rise();
   endtask
 
   task automatic common_reset();
@@ -740,6 +787,7 @@ module pte_tb;
     axi_rst_n = 1'b1;
     core_rise = cycle;
     axi_rise = cycle;
+    axi_rise_edge = axi_edge;
     wait_core_ready();
   endtask
 
@@ -813,6 +861,17 @@ module pte_tb;
     $readmemh(path, lane_words);
     if (lane_words[LANES * WORDS - 1] === 48'h5555_5555_5555)
       fail($sformatf("%s does not hold %0d sums", path, LANES * WORDS));
+  endtask
+
+  task automatic load_fill_counts();
+    string path;
+    path = {"tests/cases/", case_name, "/fills.hex"};
+    require_file(path);
+    foreach (fill_counts[index]) fill_counts[index] = '1;
+    $readmemh(path, fill_counts);
+    foreach (fill_counts[index])
+      if (fill_counts[index] >= TILE_BEATS || !fill_counts[index][0])
+        fail($sformatf("%s entry %0d is %0d, not an odd beat count below a tile", path, index, fill_counts[index]));
   endtask
 
   // registers right after a reset
@@ -1259,6 +1318,317 @@ module pte_tb;
     wait_drain("after three queued poses");
   endtask
 
+  // each fill ends on an even beat whose odd partner never comes, and the expectations are those of the tile
+  // that the beats taken up to each start make
+  task automatic run_partial();
+    int first;
+    int second;
+    int restart;
+    int third;
+    int fourth;
+    load_case("partial");
+    load_fill_counts();
+    first = int'(fill_counts[0]);
+    second = int'(fill_counts[1]);
+    restart = int'(fill_counts[2]);
+    third = int'(fill_counts[3]);
+    fourth = int'(fill_counts[4]);
+    if (tile_total != 3 || iteration_total != 4 || first >= second || second >= restart || third >= restart ||
+        third >= fourth)
+      fail($sformatf("the partial case holds %0d tiles, %0d iterations and fills %0d %0d %0d %0d %0d", tile_total,
+                     iteration_total, first, second, restart, third, fourth));
+
+    // whole tile A, then the first beats of tile B behind a restart
+    load_tile(0);
+    control(FILL_RESTART, EXPECT_OKAY);
+    load_beats(1, 0, first);
+    reg_check("FILL_POSITION after the first part of tile B", REG_FILL_POSITION, first);
+    fork
+      load_points(0, point_total);
+      write_pose(0);
+    join
+    check_quiet("before the first partial start");
+    start(0);
+    wait_drain("after the first part of tile B");
+
+    // the rest of tile A from an odd position, then tile B again up to a start with no restart
+    load_beats(0, first, TILE_BEATS - first);
+    load_beats(1, 0, second);
+    reg_check("FILL_POSITION after the second part of tile B", REG_FILL_POSITION, second);
+    start(1);
+    wait_drain("after the second part of tile B");
+
+    // restart behind an unpaired beat, then part of tile C
+    load_beats(1, second, restart - second);
+    reg_check("FILL_POSITION ahead of the restart", REG_FILL_POSITION, restart);
+    control(FILL_RESTART, EXPECT_OKAY);
+    load_beats(2, 0, third);
+    reg_check("FILL_POSITION after part of tile C", REG_FILL_POSITION, third);
+    start(2);
+    wait_drain("after part of tile C behind a restart");
+
+    // restart behind an unpaired beat, then a whole tile
+    load_beats(2, third, fourth - third);
+    reg_check("FILL_POSITION ahead of the second restart", REG_FILL_POSITION, fourth);
+    control(FILL_RESTART, EXPECT_OKAY);
+    load_tile(0);
+    check_quiet("after a whole tile behind a restart");
+    start(3);
+    wait_drain("after a whole tile behind a restart");
+  endtask
+
+  // handshake of a START write against the fall of rst_n, in clk edges
+  localparam int CORE_SWEEP_FIRST = -6;
+  localparam int CORE_SWEEP_LAST = 12;
+
+  // one START write forked against a core reset, settled from its response, the words and STATUS
+  task automatic core_start_point(input int delay, input int phase, input int low, output int offset,
+                                  output int outcome);
+    logic [1:0] response;
+    logic [31:0] value;
+    longint began;
+    bit ran;
+
+    // the expectation goes in ahead of the write, as in command(), and comes out again if no words follow
+    pending_source.push_back(-1);
+    pending_start.push_back(0);
+    axi_wait();
+    fork
+      begin
+        clk_wait(delay);
+        axi_write(REG_CONTROL, {28'd0, START}, 4'hF, response);
+      end
+      begin
+        clk_wait(10 + phase);
+        core_reset_fall();
+        clk_wait(low);
+        core_reset_release();
+        core_reset_clears();
+        iterations_model = 0;
+        iterations_known = 1'b1;
+      end
+    join
+    offset = int'(last_write_edge - core_fall);
+    if (pending_source.size() > 0) pending_start[pending_start.size() - 1] = last_write_edge + 1;
+    wait_core_ready();
+
+    began = cycle;
+    while (pending_source.size() > 0 && cycle - began < 3 * ITERATION_OVERHEAD) clk_wait();
+    ran = pending_source.size() == 0;
+    if (!ran) begin
+      if (head_words != 0) fail("bench: a START across the core reset sent part of its words");
+      void'(pending_source.pop_back());
+      void'(pending_start.pop_back());
+    end
+
+    read_status(value);
+    if (response == OKAY && !ran && (value & START_CANCELLED) == 0)
+      fail($sformatf("START answered OKAY at clk edge %0d from the fall of rst_n (%0d cycles low) %s",
+                     offset, low, "neither ran nor set START_CANCELLED"));
+    if (response == OKAY && ran && (value & START_CANCELLED) != 0)
+      fail($sformatf("START answered OKAY at clk edge %0d from the fall of rst_n both ran and set START_CANCELLED",
+                     offset));
+    if (response != OKAY && (ran || (value & START_CANCELLED) != 0))
+      fail($sformatf("START refused at clk edge %0d from the fall of rst_n ran %0b, START_CANCELLED %0b", offset, ran,
+                     (value & START_CANCELLED) != 0));
+
+    outcome = response != OKAY ? 2 : ran ? 0 : 1;
+    if (outcome == 0) starts_accepted++;
+    if (outcome == 1) starts_cancelled++;
+    if (outcome == 2) starts_refused++;
+    if (outcome == 1) begin
+      cancelled_flag = 1'b1;
+      control(CLEAR_STATUS, EXPECT_OKAY);
+    end
+    check_quiet($sformatf("after a START at clk edge %0d from the fall of rst_n", offset));
+  endtask
+
+  task automatic run_corestart();
+    bit seen [CORE_SWEEP_LAST - CORE_SWEEP_FIRST + 1];
+    int outcomes [3];
+    int offset;
+    int outcome;
+    int low;
+
+    foreach (seen[index]) seen[index] = 1'b0;
+    foreach (outcomes[index]) outcomes[index] = 0;
+    control(CLEAR_STATUS, EXPECT_OKAY);
+    check_quiet("before the sweep");
+
+    // each offset twice, at two reset lengths from 3 to 24 cycles
+    for (int round = 0; round < 2; round++)
+      for (int delay = 0; delay <= 20; delay++)
+        for (int phase = 0; phase < 2; phase++) begin
+          low = round == 0 ? 3 + (7 * delay + 11 * phase) % 22 : 24 - (5 * delay + 3 * phase) % 22;
+          core_start_point(delay, phase, low, offset, outcome);
+          outcomes[outcome]++;
+          if (offset >= CORE_SWEEP_FIRST && offset <= CORE_SWEEP_LAST) seen[offset - CORE_SWEEP_FIRST] = 1'b1;
+        end
+
+    foreach (seen[index])
+      if (!seen[index]) fail($sformatf("bench: no START handshake at clk edge %0d from the fall of rst_n",
+                                       index + CORE_SWEEP_FIRST));
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+      fail($sformatf("bench: the sweep ran %0d, cancelled %0d and refused %0d STARTs", outcomes[0], outcomes[1],
+                     outcomes[2]));
+    $display("SWEEP ran=%0d cancelled=%0d refused=%0d", outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
+  // earliest handshake of a register access against the fall of axi_rst_n that the sweep must reach, in axi_clk
+  // edges
+  localparam int AXI_SWEEP_FIRST = -3;
+
+  // a master that is not reset offers an access from the given edge and holds it across a register reset;
+  // the write is a START and the read is of ID
+  task automatic axi_offer_point(input bit writing, input int delay, input int phase, input int low,
+                                 output int offset, output bit waited_across);
+    longint address_edge;
+    longint data_edge;
+    longint fall_edge;
+    bit offered_early;
+    bit taken;
+    bit taken_early;
+    bit answered;
+    bit fallen;
+    bit reset_over;
+    int waited;
+    string access;
+
+    access = "read";
+    if (writing) access = "START";
+    fallen = 1'b0;
+    reset_over = 1'b0;
+    axi_wait();
+    fork
+      begin
+        axi_wait(6);
+        if (phase) clk_wait();
+        axi_reset_fall();
+        fall_edge = axi_edge;
+        fallen = 1'b1;
+        axi_wait(low);
+        axi_reset_rise();
+        reset_over = 1'b1;
+      end
+      begin
+        axi_wait(1 + delay);
+        offered_early = !reset_over || axi_edge < axi_rise_edge + AXI_RESET_EDGES;
+        if (writing) begin
+          s_axi_awaddr = REG_CONTROL;
+          s_axi_wdata = {28'd0, START};
+          s_axi_wstrb = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          s_axi_bready = 1'b1;
+        end else begin
+          s_axi_araddr = REG_ID;
+          s_axi_arvalid = 1'b1;
+          s_axi_rready = 1'b1;
+        end
+        address_edge = 0;
+        data_edge = writing ? 0 : 1;
+        taken = 1'b0;
+        taken_early = 1'b0;
+        answered = 1'b0;
+        waited = 0;
+
+        // the ports now hold what the next axi_clk edge samples; a response to an access taken up to the edge
+        // at which the reset acts may be lost, one taken after the reset must come
+        while (!answered && !(taken_early && reset_over && axi_edge > axi_rise_edge + AXI_RESET_EDGES + 4)) begin
+          if (taken && (writing ? s_axi_bvalid : s_axi_rvalid)) begin
+            answered = 1'b1;
+            if (writing) begin
+              check_value("response to the START offered across the register reset", 64'(s_axi_bresp), 64'(OKAY));
+              confirmed++;
+            end else
+              check_value("ID read across the register reset", 64'(s_axi_rdata), 64'(ID_VALUE));
+          end
+          if (writing ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready) address_edge = axi_edge + 1;
+          if (writing && s_axi_wvalid && s_axi_wready) data_edge = axi_edge + 1;
+          if (!taken && address_edge != 0 && data_edge != 0) begin
+            if (writing && address_edge != data_edge)
+              fail($sformatf("START address taken at axi_clk edge %0d, its data at %0d", address_edge, data_edge));
+            taken = 1'b1;
+            taken_early = !fallen || address_edge <= axi_fall_edge + AXI_RESET_EDGES;
+            if (writing) begin
+              // pose 1 of the case is the shadow's reset value, which a START taken after the reset snapshots
+              pending_source.push_back(taken_early ? 0 : 1);
+              pending_start.push_back(cycle + 2);
+              last_write_edge = cycle + 1;
+              starts_accepted++;
+            end
+          end
+          axi_wait();
+          if (address_edge != 0) begin
+            s_axi_awvalid = 1'b0;
+            s_axi_arvalid = 1'b0;
+          end
+          if (writing && data_edge != 0) s_axi_wvalid = 1'b0;
+          if (++waited > AXI_TIMEOUT)
+            fail($sformatf("%s offered across the register reset: taken %0b, answered %0b", access, taken,
+                           answered));
+        end
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    join
+    offset = int'(address_edge - fall_edge);
+    waited_across = offered_early && !taken_early;
+    reset_shadow();
+    cancelled_flag = 1'b0;
+  endtask
+
+  task automatic run_axistart();
+    bit seen [2][AXI_RESET_EDGES - AXI_SWEEP_FIRST + 1];
+    int late [2];
+    int offset;
+    bit waited_across;
+
+    load_case("resetpose");
+    if (iteration_total != 2) fail("the resetpose case needs two poses");
+    for (int field = 0; field < POSE_FIELDS; field++)
+      if (32'(pose_words[POSE_FIELDS + field]) != field_reset(field))
+        fail($sformatf("pose 1 of the resetpose case is not the reset value in field %0d", field));
+    foreach (seen[kind, index]) seen[kind][index] = 1'b0;
+    foreach (late[kind]) late[kind] = 0;
+    load_all(0, 0);
+    check_quiet("after loading");
+
+    // a START offered at every edge from five before the fall of the pin to eight after it, the pin low for 2 to 6
+    // cycles
+    for (int delay = 0; delay <= 12; delay++)
+      for (int phase = 0; phase < 2; phase++) begin
+        axi_offer_point(1'b1, delay, phase, 2 + (delay + 3 * phase) % 5, offset, waited_across);
+        if (offset >= AXI_SWEEP_FIRST && offset <= AXI_RESET_EDGES) seen[0][offset - AXI_SWEEP_FIRST] = 1'b1;
+        late[0] += waited_across;
+        wait_drain($sformatf("after a START taken at axi_clk edge %0d from the fall of axi_rst_n", offset));
+        check_shadow("after a register reset");
+        write_pose(0);
+      end
+
+    // reads offered the same way
+    for (int delay = 0; delay <= 12; delay++)
+      for (int phase = 0; phase < 2; phase++) begin
+        axi_offer_point(1'b0, delay, phase, 2 + (delay + phase) % 5, offset, waited_across);
+        if (offset >= AXI_SWEEP_FIRST && offset <= AXI_RESET_EDGES) seen[1][offset - AXI_SWEEP_FIRST] = 1'b1;
+        late[1] += waited_across;
+      end
+    check_shadow("after the reads across a register reset");
+    check_quiet("after the reads across a register reset");
+
+    // handshakes up to the edge at which the reset acts, and after the reset
+    for (int kind = 0; kind < 2; kind++) begin
+      string access;
+      access = "START";
+      if (kind == 1) access = "read";
+      for (int index = 0; index <= AXI_RESET_EDGES - AXI_SWEEP_FIRST; index++)
+        if (!seen[kind][index])
+          fail($sformatf("bench: no %s handshake at axi_clk edge %0d from the fall of axi_rst_n", access,
+                         index + AXI_SWEEP_FIRST));
+      if (late[kind] == 0) fail($sformatf("bench: no %s waited across the register reset", access));
+    end
+  endtask
+
   task automatic finish_run();
     ready_mode = READY_HIGH;
     wait_drain("at the end");
@@ -1290,6 +1660,16 @@ module pte_tb;
       "overflow": run_overflow();
       "posequeue": run_posequeue();
       "lanes": run_lanes();
+      "partial": run_partial();
+      "corestart": run_corestart();
+      "axistart": run_axistart();
+      // sign-off takes at most twelve runs of the bench, so the three run as one
+      "boundaries": begin
+        run_axistart();
+        control(CLEAR_POINTS, EXPECT_OKAY);
+        run_corestart();
+        run_partial();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
