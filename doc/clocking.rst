@@ -158,7 +158,9 @@ the top's settings (``flow/pte_top/setup.tcl``) and left out for the grade:
   on a copy of the buffer fed from the same net. With the spare flops among
   the sinks, the builder hung seven clock gates 126 um apart on one
   ``BUFx12``, which read 77 ps on the global routes and 113.5 ps on the
-  flow's extraction of the routed top.
+  flow's extraction of the routed top. The copy is one more load on the net
+  above, which can then go over 70 ps in turn, so the sizing repeats for up
+  to ten rounds, one for each level of the tree.
 * The held nets (``scan_en``, ``test_mode``) are repaired once more after
   the last timing repair of each stage and on the global routes. Timing
   repair resizes cells on nets that the constraints hold constant without
