@@ -873,8 +873,9 @@ def check_maxsum(results):
 # partial fills
 
 # beat counts of the partial fills, in the order of partial_steps below
-# every count is odd, so each fill ends on an even beat whose odd partner never comes
-PARTIAL_FILLS = (91, 2891, 6441, 4289, 7061)
+# every count is odd, so each fill ends on an even beat whose odd partner never comes, and the first
+# four end in rows 15, 45, 105 and 75, which two lanes' bands share, so that every lane has one
+PARTIAL_FILLS = (987, 2891, 6761, 4803, 7061)
 
 
 def partial_steps(fills):
