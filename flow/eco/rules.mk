@@ -53,8 +53,10 @@ revb_args = --pnr "$(PNR) -threads $(PNR_THREADS)" --sta "$(SLEW_STA)" --build $
   --libs-ss "$(call eco_libs,SS) $(5)" --libs-ff "$(call eco_libs,FF) $(6)"
 
 # lane
-LANE_B_ARGS = $(call revb_args,$(LANE_DIR),$(LANE_B_DIR),pte_lane,$(LANE_B_SDC),,)
-$(LANE_B_DIR)/revb.stamp: STAMP_TEXT = $(PNR) $(PNR_THREADS) $(PLATFORM_DIR)
+# On release 1.4's lane, sign-off read 123.1 ps on a delay cell's net that the open timer read at
+# 114.0 ps on the layout tool's extraction (1.08 times), so the lane's targets start at 92% of the limit.
+LANE_B_ARGS = $(call revb_args,$(LANE_DIR),$(LANE_B_DIR),pte_lane,$(LANE_B_SDC),,) --share 0.92
+$(LANE_B_DIR)/revb.stamp: STAMP_TEXT = $(PNR) $(PNR_THREADS) $(PLATFORM_DIR) $(LANE_B_ARGS)
 $(LANE_B_DIR)/revb.stamp: $(LANE_DIR)/6_final.odb $(LANE_B_SDC) $(LANE_FLOW) $(ECO_FLOW) flow/pte_lane/revb.tcl \
   flow/eco/revb.py flow/eco/slew_check.tcl FORCE
 	$(content_stamp)
