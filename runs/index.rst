@@ -574,6 +574,78 @@ files named in the last column.
      - 24,344
      - 3,452
      - :doc:`release_1300`
+   * - 47
+     - 7f5e445
+     - lane
+     - release 1.4, revision A
+     - +31.1
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 34,212
+     - 4,840
+     - :doc:`release_1400`
+   * - 48
+     - 7f5e445
+     - top
+     - release 1.4, revision A
+     - +18.4
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 26,391
+     - 3,581
+     - :doc:`release_1400`
+   * - 49
+     - 0dc9755
+     - lane
+     - release 1.4, revision B
+     - +31.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 34,212
+     - 4,840
+     - :doc:`release_1400`
+   * - 50
+     - 0dc9755
+     - top
+     - release 1.4, revision B
+     - +18.4
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 26,391
+     - 3,581
+     - :doc:`release_1400`
+   * - 51
+     - 7f5e445
+     - lane
+     - release 1.4, 1.1 GHz grade
+     - +24.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 35,927
+     - 5,032
+     - :doc:`release_1400`
+   * - 52
+     - 7f5e445
+     - top
+     - release 1.4, 1.1 GHz grade
+     - +4.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 26,621
+     - 3,695
+     - :doc:`release_1400`
 
 Cells are placed standard cells without taps (synthesized cells for the
 synthesis runs, routed cells from run 9 on). Area is the standard-cell area
