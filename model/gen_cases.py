@@ -176,6 +176,36 @@ def saturations(traces, j_shift):
     return high, low
 
 
+def division_trials(huber, mag):
+    """The eight trial remainders of floor(256 * huber / mag), two bits a cycle.
+
+    Trials 0, 2, 4 and 6 are each cycle's first bit, 1, 3, 5 and 7 its second. The remainder
+    starts at huber, below mag for an outlier, and each trial doubles it and takes mag off
+    where the trial is not below mag.
+    """
+    trials = []
+    remainder = huber
+    for _ in range(8):
+        trial = remainder << 1
+        trials.append(trial)
+        remainder = trial - mag if trial >= mag else trial
+    return trials
+
+
+def kept_top_bit(t, huber, first):
+    """Whether an outlier's division keeps a trial of 2^13 or more, the 14th remainder bit.
+
+    first picks each cycle's first bit (trials 0, 2, 4, 6), else its second (1, 3, 5, 7). A
+    trial that is kept, not reduced, must carry bit 13 into the next remainder, which only a
+    residual of more than 2^13 (512 intensity levels) can need.
+    """
+    if not t["valid"] or t["inlier"]:
+        return False
+    mag = abs(t["res"])
+    trials = division_trials(huber, mag)
+    return any(1 << 13 <= trials[k] < mag for k in range(0 if first else 1, 8, 2))
+
+
 def report(name, tiles, points, poses):
     for iteration, values in enumerate(poses, 1):
         tile = tiles[min(iteration, len(tiles)) - 1]
@@ -183,10 +213,14 @@ def report(name, tiles, points, poses):
         valid = [t for t in traces if t["valid"]]
         clipped = sum(1 for t in valid if not t["inlier"])
         high, low = saturations(traces, values["j_shift"])
+        kept = [sum(1 for t in valid if kept_top_bit(t, values["huber"], first))
+                for first in (True, False)]
         print("%s iteration %d: %d points stored, %d valid, %d outliers, %d Huber-clipped, "
-              "%d Jacobian saturations (%d high, %d low, j_shift %d)"
+              "%d Jacobian saturations (%d high, %d low, j_shift %d), "
+              "%d weights keep bit 13 in a division trial (%d first, %d second bit of a cycle)"
               % (name, iteration, len(traces), len(valid), len(traces) - len(valid),
-                 clipped, high + low, high, low, values["j_shift"]))
+                 clipped, high + low, high, low, values["j_shift"], kept[0] + kept[1], kept[0],
+                 kept[1]))
 
 
 # case files
@@ -787,6 +821,38 @@ def saturation_points(tile, poses, first_iteration):
     return points, checks
 
 
+# Huber weights of residuals beyond 2^13: the division keeps a trial of 2^13 or more, which sets
+# bit 13 of its remainder, in iteration 1 (huber 10.0) on a cycle's second bit and in the last
+# iteration (huber 4.0, where the seventh trial is 4096 << 1) on a cycle's first bit
+
+DIVISION_HUBER = 4.0
+
+
+def division_points(tile, poses, first_iteration, last_iteration):
+    rng = random.Random(5519)
+    solver = PointSolver(tile, poses[first_iteration - 1])
+    points = []
+    checks = []
+    first_huber = poses[first_iteration - 1]["huber"]
+    last_huber = poses[last_iteration - 1]["huber"]
+    for lane in range(pm.LANES):
+        # a sample of 1023 levels on the bright stripe against a dark reference, and of 0 on the
+        # dark stripe against a bright one, both more than 640 levels apart
+        for columns, irefs in ((BRIGHT_COLUMNS, range(0, 383)), (DARK_COLUMNS, range(641, 1024))):
+            u, v = solver.pick(rng, lane, range(columns.start, columns.stop - 1), range(0, 15),
+                               range(16), range(16))
+            state = solver.solve(lane, solver.guess_depth(u, v, rng.uniform(0.5, 1.5)),
+                                 {"u": u, "v": v})
+            points.append((lane, pm.pack_point(state[0], state[1], state[2],
+                                               rng.choice(irefs), rng.randint(16, 63))))
+            index = len(points) - 1
+            checks.append((index, first_iteration, "division second bit",
+                           lambda t: kept_top_bit(t, first_huber, first=False)))
+            checks.append((index, last_iteration, "division first bit",
+                           lambda t: kept_top_bit(t, last_huber, first=True)))
+    return points, checks
+
+
 def build_edges():
     tile = edges_tile()
     poses = [make_pose(*EDGES_POSE, **EDGES_INTRINSICS, **params) for params in EDGES_PARAMS[:2]]
@@ -797,6 +863,13 @@ def build_edges():
                for index, iteration, label, check in flat_checks]
     points += flat_points
     poses += flat_poses()
+
+    # the last iteration repeats the first with a smaller Huber threshold
+    poses.append(dict(poses[0], huber=fixed(DIVISION_HUBER, 4)))
+    division, division_checks = division_points(tile, poses, 1, len(poses))
+    checks += [(len(points) + index, iteration, label, check)
+               for index, iteration, label, check in division_checks]
+    points += division
 
     # every target must land as intended, or the case is not written
     engine = pm.Engine()
