@@ -144,6 +144,33 @@ is repaired for slew on sign-off's timer after routing (`build/top_1100/slew`).
 - `make handoff`, `make frozen-1200` and further DRC draws were not run on
   release 1.4.
 
+### Since release 1.4
+
+The RTL and the layouts are release 1.4's. The bench's `edges` case has an
+eighth iteration, the first pose again with a Huber threshold of 4.0, and in
+every lane two more points whose residuals exceed 640 intensity levels (a
+sample of 1023 on the bright stripe against a reference of at most 382, and
+of 0 on the dark stripe against one of at least 641). Their Huber weights
+keep a division trial of 2^13 or more, which sets bit 13 of the divider's
+remainder (`pte_residual`): on a cycle's first bit in iteration 8, and on
+its second bit in iteration 1. The generator fails when a point misses
+either target, and it prints for every iteration of every case how many
+weights keep such a trial. At the commit that added them:
+
+- sign-off's bench, mutants and coverage checks of `pte_top` and its bench
+  check of `pte_lane` pass (the `make ci` steps `bench-top`, `bench-lane`,
+  `mutants-top`, `coverage-top`), and so do its mutants check of `pte_lane`
+  and its bench checks of `pte_lane_1100` and `pte_top_1100`, each run with
+  `--only` and its own `--out`; the mutant survivors are release 1.4's, as
+  listed above;
+- a copy of the RTL whose `remainder_high` keeps `trial_high[12:0]` fails
+  the `edges` run in iteration 8, word 0, and a copy whose `remainder_low`
+  keeps `trial_low[12:0]` fails the `workload` run in iteration 1;
+- the generator, with the threshold of the eighth iteration set to 10.0,
+  stops on the 16 missed first-bit targets.
+
+The release's sign-off runs (47 to 52) ran the earlier `edges` case.
+
 ## Earlier releases
 
 Each earlier release stays buildable from its commit, and its record gives
